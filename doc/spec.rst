@@ -1,0 +1,603 @@
+.. ============================================================================
+.. spec.rst  Lectoure-DFTS specification
+.. ============================================================================
+
+==========================================
+Lectoure-DFTS DFT-spread precoder
+==========================================
+
+1. Design
+=========
+
+Lectoure-DFTS is the DFT-spread transform precoder of one 20 MHz LTE-Advanced
+uplink carrier with 100 resource blocks (1,200 subcarriers). For each SC-FDMA
+symbol it accepts the modulated PUSCH samples, transforms them with a
+mixed-radix DFT of M = 12 x N_RB points, applies a per-cluster gain and an
+edge-taper weight, scatters the bins into at most two clusters of an uplink
+type-1 allocation, and streams the whole 1,200-subcarrier band to the IFFT.
+
+The block is a flat sky130hd design with nine SRAM macros. It is signed off at
+80 MHz (12.5 ns) on the base revision and at 83.33 MHz (12.0 ns) on stepping
+B, which is reached by timing ECO rounds on the routed base database.
+
+The ports, the register map and the outcome of colliding requests are given
+in the interface specification (Lectoure-DFTS interface, all sections). This
+document gives the function, the engine's schedule and arithmetic, the
+clocking and reset structure, the floorplan and the budgets.
+
+1.1 Units
+---------
+
+The RTL has one module per file. The units are listed below in data-flow
+order.
+
+=====================  =========================================================
+Unit                   Function
+=====================  =========================================================
+``dfts_input``         Valid/ready intake, markers, length check, descriptor
+                       capture, two bank writes per cycle into the load set
+``dfts_ctrl``          Set roles, pass plan and pass schedule, symbol queue,
+                       events
+``dfts_agu``           Mixed-radix digit counters, bank and word addresses of
+                       four lanes, twiddle exponents
+``dfts_xbar``          Read crossbar (eight banks to four lanes) and write
+                       crossbar (four lanes or the input unit to eight banks)
+``dfts_bank_port``     Bank-local address, write data and read capture
+                       registers (one per bank)
+``dfts_butterfly``     Radix-4 butterfly across the lanes, radix-2, 3 and 5
+                       butterflies within each lane, with gather and emit
+                       registers
+``dfts_twiddle``       Phase and cos/sin of up to three twiddles per cycle
+``dfts_twiddle_mult``  Four complex 16 x 12-bit products with rounding and
+                       saturation
+``dfts_mapper``        Natural-order read, gain times taper, scatter into the
+                       band
+``dfts_output``        Output FIFO with credits, markers
+``dfts_regs``          AXI4-Lite slave, registers, map window, events,
+                       interrupt
+``dfts_map_port``      Port 0 of the map RAM, on ``clk`` with the AXI reset
+=====================  =========================================================
+
+The wrappers ``dfts_sram_512x32``, ``dfts_sram_256x32``,
+``dfts_clock_gate``, ``dfts_sync`` and ``dfts_reset_sync`` hold the only
+instances of kit cells and macros. ``LANES`` is fixed at 4 (section 9.3).
+
+2. Clocks and Resets
+====================
+
+2.1 Clocks
+----------
+
+The table below lists the clocks of each mode.
+
+==============  =============  ==============  ================================
+Clock           func           shift           Source
+==============  =============  ==============  ================================
+``clk``         12.5 ns        40 ns           core clock, port ``clk``
+``axi_clk``     25.0 ns        40 ns           port ``axi_clk``
+==============  =============  ==============  ================================
+
+``axi_clk`` is the core clock divided by two in the chip clock controller. Its
+rising edges coincide with every second rising edge of ``clk``, so paths
+between the two clocks are timed as synchronous paths and no clock group is
+declared. Stepping B runs ``clk`` at 12.0 ns and ``axi_clk`` at 24.0 ns. In
+``shift`` mode both ports carry the 25 MHz shift clock in phase.
+
+2.2 Reset structure
+-------------------
+
+Each domain has one reset synchronizer (``dfts_reset_sync``) of two flops
+without asynchronous clear. The pin is sampled by the first flop, so both
+assertion and release of the internal reset are synchronous to the domain's
+clock. Every flop with a reset takes it synchronously from its domain's
+synchronizer output. No flop of the design has an asynchronous clear. This
+avoids a reset that changes a flop read by the other clock, or a macro input,
+at an instant that the timing of that clock does not cover. ``test_mode``
+bypasses both synchronizers, so the pins drive the internal resets directly
+during test.
+
+The table below gives what each reset holds. Both clocks must run while
+either reset is low.
+
+=========================  ===================================  ======================================
+State                      ``rst_n`` low (core reset)           ``axi_rst_n`` low (AXI reset)
+=========================  ===================================  ======================================
+Input, engine, mapper,     cleared, symbols in flight are       kept, symbols already accepted finish
+output                     discarded                            with their descriptors
+Registers, taper, gains    kept                                 defaults
+Map RAM contents           kept                                 kept
+Map port (port 0 logic)    kept, an access in progress          cleared, an access in progress is
+                           completes                            either done whole or not at all
+Current page, flip pending kept                                 page 0, no flip pending
+Pending events             cleared, except a pending page flip  status and acknowledge cleared, a
+                           which is raised (section 8)          core event still pending is reported
+                                                                after the reset ends
+Ports                      ``in_ready`` and ``out_valid`` low   every ``s_axi_*ready`` and ``*valid``
+                                                                low, ``irq`` low
+=========================  ===================================  ======================================
+
+The internal reset follows its pin within three rising edges of the domain's
+clock. The minimum length of each reset is four cycles of its own clock:
+four cycles of ``clk`` (50 ns) for ``rst_n`` and four cycles of ``axi_clk``
+(100 ns) for ``axi_rst_n``. Four cycles cover the two synchronizer stages,
+the edge that clears the flops and one cycle for the event handshake
+(section 8) to settle in the other domain.
+
+3. Symbol Stream
+================
+
+3.1 Input
+---------
+
+A pair is transferred on a rising edge of ``clk`` when ``in_valid`` and
+``in_ready`` are both high. ``in_data[31:0]`` holds sample 2n and
+``in_data[63:32]`` sample 2n+1. In each 32-bit sample, I is in bits 15:0 and
+Q in bits 31:16, two's complement. ``in_sos`` marks the first pair of a
+symbol and ``in_eos`` the last. ``in_sof`` marks the first symbol of a
+subframe and is valid only together with ``in_sos``.
+
+``in_ready`` never depends on ``in_valid`` or on the data in the same cycle.
+It is high when the input unit is inside a symbol (loading or discarding), or
+when it is idle with ``CTRL.ENABLE`` set and a free load set. It is low
+during the core reset, while a held first pair waits (below), and while a
+loaded symbol waits for the set swap.
+
+3.2 Symbol start and descriptor
+-------------------------------
+
+When a pair with ``in_sos`` is transferred, the following happens in order.
+
+1. If ``in_sof`` is also set, the current page toggles (page flip).
+2. A descriptor is captured: the current page, that page's size N_RB, both of
+   that page's cluster gains and the twelve taper weights.
+3. The symbol starts loading if the unit was idle. If the unit was inside a
+   symbol, that symbol is closed with a length error (section 3.4) and the
+   pair is held in a one-pair register. ``in_ready`` is then low until a
+   load set is free and ``CTRL.ENABLE`` is set, when the held pair becomes
+   the first pair of the new symbol.
+
+The descriptor travels with the symbol through the engine and the mapper.
+Register writes, page flips and AXI resets after that transfer never change
+a symbol already accepted. Map entries are not part of the descriptor (see
+section 6.1).
+
+3.3 Normal symbol
+-----------------
+
+A symbol of size M = 12 x N_RB has M/2 pairs, the last one with ``in_eos``.
+Pair n (from 0) holds samples 2n and 2n+1. The set holding the symbol is
+handed to the engine when the last pair is written and the other set has
+drained. Each symbol produces exactly one output symbol of 300 beats.
+
+3.4 Errors
+----------
+
+Every symbol that is started produces one output symbol of 300 beats, so the
+IFFT never loses a slot. A symbol with an error is sent as 300 beats of
+zeros. The table below gives each case.
+
+==================================  ======================================  ===================  =========
+Case                                Pairs consumed                          Output               Event
+==================================  ======================================  ===================  =========
+``in_eos`` before pair M/2          up to and including the ``in_eos``      zero symbol          LEN_ERR
+                                    pair
+No ``in_eos`` on pair M/2           pair M/2 closes the symbol, later       zero symbol          LEN_ERR
+                                    pairs are discarded up to the next
+                                    ``in_sos``
+``in_sos`` inside a symbol          the open symbol ends before this pair,  zero symbol for the  LEN_ERR
+                                    which starts the next symbol            open symbol
+N_RB of the page not one of the     up to ``in_eos`` or the next            zero symbol          SIZE_ERR
+34 allowed values                   ``in_sos``, nothing is stored
+Pair without ``in_sos`` while idle  discarded                               none                 MARKER_ERR
+``in_sof`` without ``in_sos``       the flag is ignored, the pair is        as if ``in_sof`` was MARKER_ERR
+                                    processed normally                      low
+==================================  ======================================  ===================  =========
+
+A page flip requested with ``in_sof`` happens on the transfer of that pair
+even if the symbol later ends with an error. After a core reset the unit is
+idle, so a source that continues in mid-symbol has its pairs discarded with
+MARKER_ERR up to its next ``in_sos``.
+
+3.5 Output
+----------
+
+A beat is transferred on a rising edge of ``clk`` when ``out_valid`` and
+``out_ready`` are both high. ``out_data[32i+31:32i]`` holds subcarrier 4b+i
+of beat b, in the sample format of section 3.1. ``out_sos`` is set on beat 0
+and ``out_eos`` on beat 299. ``out_valid`` never depends on ``out_ready`` in
+the same cycle, and once high it stays high with stable data until the beat
+is transferred.
+
+4. Memories
+===========
+
+Eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros form set A (banks A0 to
+A3) and set B (B0 to B3). One ``sky130_sram_1kbyte_1rw1r_32x256_8`` holds the
+cluster map. Every port of every macro is clocked by ``clk``. A word holds
+one sample in the format of section 3.1.
+
+In a bank, port 1 (read only) carries every read and port 0 carries every
+write. A macro registers its address at the rising edge and delivers read
+data after the following falling edge, so each read is captured by a flop of
+``dfts_bank_port`` at the next rising edge. A write registered at edge t is
+seen by a read registered at edge t+1 or later. No address is read and
+written in the same cycle (section 5.6).
+
+A set is loading (input unit writes), computing (engine reads and writes)
+or draining (mapper reads). The two sets are in different roles, except
+that both can be idle. Roles swap when the load set holds a whole symbol
+and the other set has drained or is idle.
+
+Port 0 of the map RAM serves AXI reads and writes, port 1 serves the mapper.
+A port-0 write to the word that port 1 reads in the same cycle is held for
+one cycle, so the read returns the old entry.
+
+5. DFT Engine
+=============
+
+5.1 Sizes and pass plans
+------------------------
+
+The allowed sizes are M = 12 x N_RB for the 34 values of N_RB = 2^a 3^b 5^c
+up to 100: 1, 2, 3, 4, 5, 6, 8, 9, 10, 12, 15, 16, 18, 20, 24, 25, 27, 30,
+32, 36, 40, 45, 48, 50, 54, 60, 64, 72, 75, 80, 81, 90, 96 and 100.
+
+Write M = 2^A 3^B 5^C (A is at least 2, B at least 1). The pass plan is
+the list of radices r_1 ... r_P in this order: floor(A/2) passes of radix
+4, one pass of radix 2 if A is odd, B passes of radix 3, C passes of
+radix 5. The first pass is always radix 4. For example, 1,200 points give
+(4, 4, 3, 5, 5) and 1,152 points give (4, 4, 4, 2, 3, 3).
+
+5.2 Digits and addresses
+------------------------
+
+A sample index n (0 to M-1) has the mixed-radix digits d_1 ... d_P with
+n = d_1 L_1 + ... + d_P L_P, where L_P = 1 and L_p = r_(p+1) L_(p+1), so
+d_1 is the most significant digit and has radix 4.
+
+The bank map and word address of index n are:
+
+* bank(n) = (d_1 + d_2 + ... + d_P) mod 4
+* word(n) = n mod L_1 = n mod (M/4)
+
+For fixed d_2 ... d_P the four values of d_1 fall in four different banks,
+so every bank holds exactly M/4 samples and (bank, word) is unique. Words
+above M/4 - 1 are not used.
+
+5.3 Transform
+-------------
+
+The engine computes X[k] = sum over n of x[n] exp(-2 pi i n k / M) by
+decimation in frequency, in place, one pass per radix. In pass p, with span
+S_p = r_p L_p and R_p = r_1 ... r_(p-1) (R_1 = 1), each butterfly reads the
+r_p samples whose indices differ only in digit d_p, computes a radix-r_p DFT
+and writes output k (k = 0 ... r_p-1) to the index with d_p = k, multiplied
+by the twiddle exp(-2 pi i j k R_p / M), where j = d_(p+1) L_(p+1) + ... +
+d_P L_P is the butterfly's position in its block.
+
+After the last pass, bin X[f] is at the index whose digits are the digits of
+f read in reverse radix order: f = e_1 + e_2 r_1 + e_3 r_1 r_2 + ... and
+index n has d_p = e_p. Four consecutive bins 4m ... 4m+3 differ only in e_1
+= d_1, so they lie in four different banks at one word.
+
+5.4 Read order
+--------------
+
+A pass issues M/4 read cycles, each reading four samples in four different
+banks. Digits that a pass does not hold fixed within a cycle or group are
+counted in order, with the lowest pass index slowest (d_1 before d_2 and so
+on).
+
+* Radix-4 pass p: each cycle reads one butterfly. Lane l reads the sample
+  with d_p = l. The cycles count the other digits.
+* Radix-2, 3 and 5 pass p: each group of r_p cycles reads four butterflies.
+  The lane digit is d_Q, where Q is the index of the last radix-4 pass. In
+  cycle c of a group (c = 0 ... r_p-1) lane l reads the sample with
+  d_Q = l and d_p = c. The groups count the digits other than d_p and d_Q.
+
+In both cases the four samples of a cycle lie in four different banks. In a
+radix-2, 3 or 5 pass the lane digit has a lower index than p, so j, and with
+it the twiddle, is the same in all four lanes of a cycle.
+
+Every output is written to the address that it was read from, exactly D_r
+cycles after that read, where D_r is the pass depth of section 5.5. Writes
+therefore follow the read order and also fall in four different banks in
+every cycle.
+
+5.5 Pass pipeline
+-----------------
+
+Cycle numbers count rising edges of ``clk``. A read or a write takes place at
+the edge at which the macro registers its address. The stages of a radix-4
+pass, for a read at edge t, are listed below.
+
+======  ===========================================================
+Edge    Stage
+======  ===========================================================
+t-2     lane address registered at the address generator
+t-1     bank address registered in ``dfts_bank_port``, at the macro
+t       read registered by the macro
+t+1     read data captured in ``dfts_bank_port``
+t+2     read crossbar output registered in the lane
+t+3     butterfly stage 1
+t+4     butterfly stage 2 (scaled outputs u)
+t+5     twiddle product stage 1
+t+6     twiddle product stage 2 (rounding, saturation)
+t+7     write crossbar output registered in ``dfts_bank_port``
+t+8     write registered by the macro
+======  ===========================================================
+
+In a radix-2, 3 or 5 pass the samples of a group gather in their lanes until
+the last one (cycle r-1) has arrived at edge g+r+1, where g is the group's
+first read. Butterfly stages 1 and 2 follow at g+r+2 and g+r+3. The output
+for cycle c of the group enters twiddle stage 1 at g+r+4+c, so the write of
+cycle c is at g+r+7+c, r+7 edges after its read. The pass depths are:
+
+=======  ================
+Radix    D_r (edges)
+=======  ================
+4        8
+2        9
+3        10
+5        12
+=======  ================
+
+5.6 Pass schedule
+-----------------
+
+The first read of pass 1 is at edge T_1, the edge after the set swap. Pass p
+reads at edges T_p to T_p + M/4 - 1. The next pass starts at:
+
+* T_(p+1) = T_p + M/4, when p is at least 2 and M is at least 96 (overlap);
+* T_(p+1) = T_p + M/4 + D_(r_p) otherwise (the pass's last write at
+  T_p + M/4 - 1 + D_(r_p) is waited out).
+
+The first mapper read of the set is at T_P + M/4 + D_(r_P) or later. The
+pass plan of section 5.1 makes D nondecreasing from pass 2 on, so the writes
+of two passes never fall in one cycle. The reference model checks for every
+size that every read of an address comes after the last write of that
+address, that no address is read and written at one edge, and that no bank
+takes two writes at one edge. Overlap is unsafe for M = 24, 36, 60 and 72,
+where the second pass's last groups feed the third pass's first groups, so
+the threshold is 96.
+
+5.7 Arithmetic
+--------------
+
+Samples are complex with 16-bit two's complement components. A butterfly
+computes its outputs exactly at a scale of 2^14 and rounds once. With
+x_0 ... x_(r-1) the inputs and Y_k the exact outputs at scale 2^14 (integers):
+
+* radix 2: Y_0 = 2^14 (x_0 + x_1), Y_1 = 2^14 (x_0 - x_1)
+* radix 4: Y_0 = 2^14 (x_0 + x_1 + x_2 + x_3),
+  Y_1 = 2^14 (x_0 - i x_1 - x_2 + i x_3),
+  Y_2 = 2^14 (x_0 - x_1 + x_2 - x_3),
+  Y_3 = 2^14 (x_0 + i x_1 - x_2 - i x_3)
+* radix 3: with A = x_1 + x_2, B = x_1 - x_2 and K3 = 14189,
+  Y_0 = 2^14 (x_0 + A),
+  Y_1 = 2^14 x_0 - 2^13 A - i K3 B,
+  Y_2 = 2^14 x_0 - 2^13 A + i K3 B
+* radix 5: with A1 = x_1 + x_4, B1 = x_1 - x_4, A2 = x_2 + x_3,
+  B2 = x_2 - x_3, C1 = 5063, C2 = -13255, S1 = 15582 and S2 = 9630,
+  Y_0 = 2^14 (x_0 + A1 + A2),
+  Y_1 = 2^14 x_0 + C1 A1 + C2 A2 - i (S1 B1 + S2 B2),
+  Y_4 = 2^14 x_0 + C1 A1 + C2 A2 + i (S1 B1 + S2 B2),
+  Y_2 = 2^14 x_0 + C2 A1 + C1 A2 - i (S2 B1 - S1 B2),
+  Y_3 = 2^14 x_0 + C2 A1 + C1 A2 + i (S2 B1 - S1 B2)
+
+The constants are round(2^14 sqrt(3)/2), round(2^14 cos(2 pi/5)),
+round(2^14 cos(4 pi/5)), round(2^14 sin(2 pi/5)) and
+round(2^14 sin(4 pi/5)). Multiplying by i maps (re, im) to (-im, re).
+
+The shift of a pass is s = 1, 2, 2 and 3 for radix 2, 4, 3 and 5. Each
+component of u_k is floor((Y_k + 2^(13+s)) / 2^(14+s)). For every input
+these values lie in -32768 ... 32767, so the butterfly never saturates.
+
+The twiddle of an output is W = C - iS, with C and S from the phase
+phi = j k R_p / M of a full turn, as computed in section 5.8. The product
+of u and W is
+
+* P = u_re C + u_im S and Q = u_im C - u_re S
+* out_re = sat16(floor((P + 1024) / 2048)), out_im = sat16(floor((Q + 1024) / 2048))
+
+where sat16 clips to -32768 ... 32767. When the 16-bit phase (section 5.8)
+is 0 the product is skipped and out = u. Saturation occurs only here, when
+a rotation raises a component of u whose magnitude exceeds 32767 (a
+full-scale radix-4 output rotated by 45 degrees reaches about 46,340). An
+input whose samples all have a magnitude of at most 32767 / (1.5^B 1.25^C)
+never saturates.
+
+5.8 Twiddles
+------------
+
+The phase is formed in 32-bit fixed point without a division:
+
+* INV_M = round(2^32 / M), one constant for each of the 34 sizes
+* phase32 = (j k R_p INV_M) mod 2^32
+* phi16 = floor((phase32 + 2^15) / 2^16) mod 2^16
+
+The engine accumulates j R_p INV_M as j counts, so no multiplier by INV_M is
+needed. cos and sin of phi16 (a full turn is 65,536) come from a table over
+one octant with a first-order correction:
+
+* TC[i] = round(32768 cos(pi i / 256)), TS[i] = round(32768 sin(pi i / 256)),
+  KC[i] = round(256 pi cos(pi i / 256)), KS[i] = round(256 pi sin(pi i / 256)),
+  for i = 0 ... 64
+* o = phi16 div 8192 (octant), f = phi16 mod 8192
+* g = f when o is even, g = 8192 - f when o is odd
+* i = g div 128, e = g mod 128
+* c15 = TC[i] - floor((KS[i] e + 128) / 256),
+  s15 = TS[i] + floor((KC[i] e + 128) / 256)
+* c11 = min(floor((c15 + 8) / 16), 2047), s11 = min(floor((s15 + 8) / 16), 2047)
+* (cb, sb) = (c11, s11) when o is even, (s11, c11) when o is odd
+* with q = o div 2: (C, S) = (cb, sb), (-sb, cb), (-cb, -sb) or (sb, -cb)
+  for q = 0, 1, 2 and 3
+
+C and S are 12-bit two's complement values with 2048 standing for 1.0. A
+radix-4 cycle needs the twiddles of k = 1, 2 and 3 (k = 0 has phase 0). A
+radix-2, 3 or 5 cycle needs the one twiddle of its output index c.
+
+5.9 Scaling
+-----------
+
+The passes of a size shift its result right by the sum of their shifts: 12
+bits for 1,200 points (2+2+2+3+3). The 1/sqrt(M) normalization is left to the
+cluster gains. A bin of a 1,200-point symbol of full-scale QPSK samples has
+an RMS of about 196 per component after the engine, so gains near 100 give a
+normalized output.
+
+6. Mapper and Output
+====================
+
+6.1 Map entries
+---------------
+
+The map RAM holds two pages of 128 words. Word 128 P + b is the entry of
+resource block b (0 ... 99) in page P. Words 100 to 127 of each page are
+stored but not used. An entry has these fields.
+
+=======  ==========  ==========================================================
+Bits     Field       Meaning
+=======  ==========  ==========================================================
+0        ALLOC       the resource block carries DFT bins
+1        CLUSTER     the cluster (0 or 1), which selects the gain
+2        FIRST       the block is the lowest block of its cluster
+3        LAST        the block is the highest block of its cluster
+31:4     --          stored, not used
+=======  ==========  ==========================================================
+
+The mapper reads each entry from the RAM shortly before the block's first
+beat. A map write to a page that a symbol in flight uses can therefore be
+seen by that symbol or not (the order is free). The contents of the map RAM
+are undefined after power-up and are kept by both resets.
+
+6.2 Band
+--------
+
+The mapper walks the band in subcarrier order, three beats per resource
+block, 300 beats in all. A block with ALLOC clear gives zeros. The allocated
+blocks take consecutive bins in natural order: the a-th allocated block
+(from 0) takes bins 12a ... 12a+11. A bin index of M or more gives zeros, and
+bins that no block takes are not sent. A symbol with an error (section 3.4)
+is sent as zeros without reading its set.
+
+6.3 Gain and taper
+------------------
+
+Each page has two gains G_0 and G_1, unsigned 16-bit with 256 standing for
+1.0. The taper table has twelve unsigned 16-bit weights T[0] ... T[11], with
+32768 standing for 1.0. For subcarrier i (0 ... 11) of an allocated block of
+cluster c, the weight is
+
+* w = floor((T[i] T[11-i] + 16384) / 32768) when FIRST and LAST are both set
+* w = T[i] when only FIRST is set
+* w = T[11-i] when only LAST is set
+* w = 32768 otherwise
+
+and the factor is f = floor((G_c w + 16384) / 32768). Each component of the
+output is sat16(floor((x f + 128) / 256)), where x is the bin's component.
+
+6.4 Output unit
+---------------
+
+The output FIFO holds 16 beats. The mapper issues a beat only with a credit,
+so a beat that it has read always finds a place. The FIFO covers the round
+trip from a mapper read to the registered ``out_ready``, so the drain keeps
+four subcarriers a cycle while the IFFT accepts them. ``out_valid`` comes
+from a register.
+
+7. Register File
+================
+
+The AXI4-Lite slave runs on ``axi_clk``. Its registers, the map window and
+the outcome of colliding requests are given in the interface specification.
+Map accesses are carried to ``clk`` as synchronous requests to
+``dfts_map_port`` and the response waits for them.
+
+8. Events and Interrupt
+=======================
+
+The core raises five events: DONE (the last beat of a symbol is transferred
+at the output), LEN_ERR, SIZE_ERR, MARKER_ERR (section 3.4) and PAGE_FLIP.
+PAGE_FLIP is raised when every symbol accepted before the latest flip has
+drained, or at once if none is in flight.
+
+Each event crosses to the AXI domain as a held level with acknowledge. The
+core sets its request flop, the AXI domain sets the status bit and its
+acknowledge flop, the core clears the request when it sees the acknowledge,
+and the AXI domain clears the acknowledge when the request is low. An event
+that recurs while its request is high merges with it. The handshake never
+uses a one-cycle pulse, so an event raised on either phase of ``clk`` is
+seen.
+
+A core reset clears the core's requests. If a page flip is pending when the
+core reset starts, the reset discards the old page's symbols and the
+PAGE_FLIP request is raised as the reset ends, since the page pointer, the
+flip state and the PAGE_FLIP request are reset with the AXI domain. An AXI
+reset clears the status bits and the acknowledges, and a request still high
+is reported after the reset ends.
+
+``irq`` is the OR of the status bits whose enable is set, registered on
+``axi_clk``.
+
+9. Clock Gating, Scan and Sizing
+================================
+
+9.1 Clock gating
+----------------
+
+Clock gates (``dfts_clock_gate`` around ``sky130_fd_sc_hd__sdlclkp``, test
+enable on ``scan_en``) stop the input unit, the engine datapath with the
+twiddle units, the mapper and the output unit when they are idle. Each gate
+is open while its domain's reset is asserted.
+
+9.2 Scan
+--------
+
+Every flop is a scan flop. Eight chains are stitched by location after the
+first global placement, with lengths within 10% of each other. A chain that
+passes between the two clocks does so through a lockup latch, and no chain
+ends on the first stage of a synchronizer. ``scan_en`` and ``test_mode`` are
+held at 1 in shift mode. The scan ports are declared in the RTL with
+``scan_out`` tied low until the chains are stitched.
+
+9.3 Lanes
+---------
+
+``LANES`` is fixed at 4. Fewer lanes cannot meet the latency limit of
+section 10, since three lanes take 2,000 issue cycles for 1,200 points
+against a limit of 1,560 cycles. The cell count is reported as a result.
+
+10. Latency and Throughput
+==========================
+
+The latency of a 1,200-point symbol, from the transfer of its last input
+pair to the transfer of its first output beat, must not exceed
+6,000/4 + 60 = 1,560 cycles. It applies when the compute set is free when the
+last pair arrives, which holds when symbols come at the symbol period and the
+IFFT is ready. The budget is given below.
+
+==========================================================  ========
+Step                                                        Cycles
+==========================================================  ========
+Last pair transferred, registered, written into its bank    3
+Set swap, first read of pass 1                              2
+Five passes, 300 read cycles each                           1,500
+Depth after pass 1 (radix 4) and after pass 5 (radix 5)     20
+Mapper read, capture, crossbar, transport, scaling (2),     7
+output register
+Total                                                       1,532
+==========================================================  ========
+
+Without overlap the depths 8, 8, 10, 12 and 12 are all waited out and the
+total is 1,562 cycles, above the limit, so the overlap of section 5.6 is
+needed. In sustained operation a 1,200-point symbol holds a set for about
+1,830 cycles (compute and drain), against a symbol period of about 5,714
+cycles at 80 MHz.
+
+The testbench's workload run paces 1,200-point symbols at 5,714 cycles with
+the sink always ready and prints ``FIGURE latency_cycles N``, the largest
+latency over its symbols. Its saturation run keeps the source never idle and
+prints ``FIGURE symbol_cycles N``, the mean interval between the first
+output beats of consecutive symbols in steady state. The bench fails above
+1,560 and 5,700.
