@@ -390,8 +390,10 @@ round(2^14 cos(4 pi/5)), round(2^14 sin(2 pi/5)) and
 round(2^14 sin(4 pi/5)). Multiplying by i maps (re, im) to (-im, re).
 
 The shift of a pass is s = 1, 2, 2 and 3 for radix 2, 4, 3 and 5. Each
-component of u_k is floor((Y_k + 2^(13+s)) / 2^(14+s)). For every input
-these values lie in -32768 ... 32767, so the butterfly never saturates.
+component of u_k is sat16(floor((Y_k + 2^(13+s)) / 2^(14+s))). The value
+before sat16 leaves -32768 ... 32767 only in radix 2 and 4, and only as
++32768, when inputs of -32768 meet rounding (for example x_0 = 32767,
+x_1 = 32767i, x_2 = -32768 and x_3 = -32768i give 32768 in u_1).
 
 The twiddle of an output is W = C - iS, with C and S from the phase
 phi = j k R_p / M of a full turn, as computed in section 5.8. The product
@@ -401,11 +403,10 @@ of u and W is
 * out_re = sat16(floor((P + 1024) / 2048)), out_im = sat16(floor((Q + 1024) / 2048))
 
 where sat16 clips to -32768 ... 32767. When the 16-bit phase (section 5.8)
-is 0 the product is skipped and out = u. Saturation occurs only here, when
-a rotation raises a component of u whose magnitude exceeds 32767 (a
-full-scale radix-4 output rotated by 45 degrees reaches about 46,340). An
-input whose samples all have a magnitude of at most 32767 / (1.5^B 1.25^C)
-never saturates.
+is 0 the product is skipped and out = u. Apart from the butterfly case
+above, saturation occurs only here, when a rotation raises a component of u
+whose magnitude exceeds 32767 (a full-scale radix-4 output rotated by 45
+degrees reaches about 46,340).
 
 5.8 Twiddles
 ------------
@@ -442,9 +443,9 @@ radix-2, 3 or 5 cycle needs the one twiddle of its output index c.
 
 The passes of a size shift its result right by the sum of their shifts: 12
 bits for 1,200 points (2+2+2+3+3). The 1/sqrt(M) normalization is left to the
-cluster gains. A bin of a 1,200-point symbol of full-scale QPSK samples has
-an RMS of about 196 per component after the engine, so gains near 100 give a
-normalized output.
+cluster gains. For 1,200 points a unitary transform needs a factor of
+4096 / sqrt(1200), about 118, which is a gain register value of about 30,270
+(section 6.3).
 
 6. Mapper and Output
 ====================

@@ -1,0 +1,186 @@
+.. ============================================================================
+.. design_review.rst  Faults found in the plan and their cover
+.. ============================================================================
+
+==========================
+Lectoure-DFTS plan review
+==========================
+
+1. Findings
+===========
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and who worked concrete cases through it. A
+second review of the same kind added the cases of section 2. The table
+below gives each finding of the first review, its fix in the specification
+and the test or run that covers it. Bench runs are named by their plusargs
+(``test=NAME``). The model proof is ``model/prove_schedule.py``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - 1
+     - The last 600-point symbol of a subframe drains about 800 cycles after
+       the next subframe's first symbol has flipped the map page, and goes
+       out with the new page's map and gains.
+     - serious
+     - A descriptor (page, size, gains, taper) is captured at each symbol's
+       first pair and travels with its set. PAGE_FLIP is raised when the old
+       page's symbols have drained (specification, sections 3.2 and 8).
+     - bench ``test=pageflip``
+   * - 2
+     - With a never-idle source the next symbol waits about 1,850 cycles for
+       the other set, so its latency is about 2,800 cycles against 1,560.
+     - serious
+     - Latency is defined and measured at the symbol period, throughput in a
+       separate saturation run (specification, section 10).
+     - bench ``test=workload`` (latency), ``test=saturation`` (interval),
+       both goals in the locked limits
+   * - 3
+     - An AXI reset while one symbol computes and the next loads returns the
+       gains and sizes to defaults, so the drain scales wrongly and the
+       loading symbol fails a false length check.
+     - serious
+     - The descriptor of finding 1 keeps accepted symbols unchanged. The
+       enable is sampled only at a symbol's first pair.
+     - bench ``test=reset_axi``
+   * - 4
+     - An asynchronous reset assertion changes a flop that the other clock
+       reads at an instant that its timing does not cover.
+     - serious
+     - Resets are synchronous in assertion and release (see case 2.1).
+     - bench ``test=reset_both``, sign-off crossings check
+   * - 5
+     - For radix 3 and 5 the last writes of a 12-point pass land one cycle
+       after a depth of nine, where the mapper already reads them.
+     - serious
+     - Pass depths are 8, 9, 10 and 12 edges for radix 4, 2, 3 and 5, and
+       the schedule is proved (specification, sections 5.5 and 5.6).
+     - model proof over all 34 sizes, bench ``test=sizes``
+   * - 6
+     - The SRAM supply rings lie inside LEF obstructions on met1 to met4, so
+       a met4 grid leaves all nine macros unpowered.
+     - serious
+     - Met5 holds supply stripes that cross every ring at least twice per
+       net. Signals stay on met1 to met4.
+     - sign-off macros, grid and ir checks (open until routing)
+   * - 7
+     - Register stages for the 2.4 mm input path and the 1.55 mm mapper path
+       and the radix-3 and radix-5 tails leave 1 cycle of the 1,560-cycle
+       budget.
+     - serious
+     - Passes overlap from pass 2 on where the proof allows (96 points and
+       more), which gives 1,532 cycles (specification, section 10).
+     - model proof (schedule and latency), bench ``test=workload``
+   * - 8
+     - The planned core gives 45% before taps and buffers, so about 47% at
+       the end.
+     - minor
+     - The core is sized with taps and a buffer allowance and fixed at RTL
+       freeze from the measured area.
+     - floorplan check script on the placed design
+   * - 9
+     - No cell meets the SRAMs' 0.04 ns slew limit on address and mask pins
+       at the slow corner.
+     - minor
+     - A large buffer at each pin, an SDC limit, and the pins listed under
+       ``[[timing.macro_pin]]`` with that reason.
+     - sign-off electrical check (open until routing)
+   * - 10
+     - A full-scale radix-4 output rotated by 45 degrees reaches -46,340 and
+       overflows 16 bits.
+     - minor
+     - Saturation at the twiddle rounding, with the condition stated
+       (specification, section 5.7).
+     - test case ``saturate`` in bench ``test=clusters``
+   * - 11
+     - The AXI clock samples the core on every second core edge, so a
+       one-cycle event is missed half the time.
+     - minor
+     - Events are held levels with acknowledge.
+     - bench ``test=regs`` (events on both core phases)
+   * - 12
+     - About eight beats are in flight when the IFFT's stall is seen, more
+       than the planned output buffer.
+     - minor
+     - A 16-beat FIFO with credits to the mapper.
+     - bench ``test=stalls`` (drain rate)
+   * - 13
+     - A map write can meet a mapper read of the same word in one cycle.
+     - minor
+     - The port-0 write is held one cycle. A symbol in flight may see the old
+       or the new entry.
+     - bench ``test=pageflip`` (map writes during a drain)
+   * - 14
+     - A core reset can cut a map access in progress.
+     - minor
+     - The map port is reset with the AXI domain only.
+     - bench ``test=reset_core``
+   * - 15
+     - The taper of a one-block cluster was undefined.
+     - minor
+     - The product of both edges' weights (specification, section 6.3).
+     - test case ``one_rb`` in bench ``test=clusters``
+
+2. Second Review
+================
+
+The second review read the plan and the requirements without running
+anything. The table below gives its cases that held for the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - 2.1
+     - An AXI reset falls just before a ``clk`` edge during a map write.
+       The map port's address and enable clear asynchronously, so the RAM
+       can take a half-cleared address with the write still active, and
+       flops read by the other domain can go metastable.
+     - serious
+     - Both synchronizers sample the pin with flops that have no clear, and
+       every flop takes its reset synchronously (specification, section
+       2.2). The map port finishes an access or drops it whole.
+     - bench ``test=reset_axi`` (AXI reset in every cycle of a map access),
+       ``test=reset_both``
+   * - 2.2
+     - The page pointer after a core reset was undefined, and a core reset
+       after a flip discarded the old symbols so that PAGE_FLIP was never
+       raised.
+     - serious
+     - The page pointer and flip state are reset with the AXI domain, the
+       page is readable in STATUS, and a pending flip is raised by the core
+       reset (specification, section 8).
+     - bench ``test=reset_core``
+   * - 2.3
+     - Toggle-coded events report a false event after a reset of one domain.
+     - serious
+     - Every event is a held level with acknowledge, and the behaviour of
+       each reset is stated (specification, section 8).
+     - bench ``test=reset_core``, ``test=reset_axi``, ``test=reset_both``
+   * - 2.4
+     - The outcome of a symbol with a length, size or marker error was not
+       defined, nor whether such a symbol flips the page.
+     - serious
+     - Every started symbol gives 300 beats, zeros on error, with the pairs
+       consumed and the event stated for each case (specification, section
+       3.4).
+     - bench ``test=errors``
+   * - 2.5
+     - The rule for choosing ``LANES`` by cell count could pick three lanes,
+       which cannot meet the 1,560-cycle limit.
+     - serious
+     - ``LANES`` is fixed at 4 and the cell count is a result
+       (specification, section 9.3).
+     - bench ``test=workload``
