@@ -1,0 +1,77 @@
+// ============================================================================
+// dfts_bank_port.sv  Bank address, write and read capture registers
+// ============================================================================
+
+module dfts_bank_port (
+  input  logic        clk,
+  input  logic        rst,
+
+  input  logic        rd_en,
+  input  logic [8:0]  rd_word,
+  output logic [31:0] rd_data,
+
+  input  logic        wr_en,
+  input  logic [8:0]  wr_word,
+  input  logic [31:0] wr_data,
+
+  output logic        ram_rd_en,
+  output logic [8:0]  ram_rd_addr,
+  input  logic [31:0] ram_rd_data,
+  output logic        ram_wr_en,
+  output logic [8:0]  ram_wr_addr,
+  output logic [31:0] ram_wr_data
+);
+
+  logic read_issued;
+
+  // ==========================================================================
+  // Macro pin registers
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ram_rd_en   <= 1'b0;
+      ram_wr_en   <= 1'b0;
+      read_issued <= 1'b0;
+    end else begin
+      ram_rd_en   <= rd_en;
+      ram_wr_en   <= wr_en;
+      read_issued <= ram_rd_en;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rd_en) begin
+      ram_rd_addr <= rd_word;
+    end
+    if (wr_en) begin
+      ram_wr_addr <= wr_word;
+      ram_wr_data <= wr_data;
+    end
+  end
+
+  // ==========================================================================
+  // Read capture
+  // ==========================================================================
+
+  // The macro drives its read data after the falling edge, so this flop sits
+  // at the read pins and has half a cycle.
+  always_ff @(posedge clk) begin
+    if (read_issued) begin
+      rd_data <= ram_rd_data;
+    end
+  end
+
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+
+  // The checks start once the reset is known to be low, so that a four-state
+  // simulation does not fire them before the synchronizer has filled.
+
+  read_write_same_word : assert property (
+    @(posedge clk) disable iff (rst !== 1'b0)
+    (ram_rd_en && ram_wr_en) |-> ram_rd_addr != ram_wr_addr
+  );
+
+endmodule
