@@ -1,0 +1,100 @@
+// ============================================================================
+// dfts_map_port.sv  Map RAM port 0 for register accesses
+// ============================================================================
+
+module dfts_map_port (
+  input  logic        clk,
+  input  logic        rst,
+
+  // request from dfts_regs, held until map_ack
+  input  logic        map_req,
+  input  logic        map_we,
+  input  logic [7:0]  map_addr,
+  input  logic [31:0] map_wdata,
+  input  logic [3:0]  map_wstrb,
+  output logic        map_ack,
+  output logic [31:0] map_rdata,
+
+  // mapper read on port 1
+  input  logic        m_rd_en,
+  input  logic [7:0]  m_rd_addr,
+
+  // port 0 of dfts_sram_256x32
+  output logic        ram_en,
+  output logic        ram_we,
+  output logic [3:0]  ram_wstrb,
+  output logic [7:0]  ram_addr,
+  output logic [31:0] ram_wdata,
+  input  logic [31:0] ram_rdata
+);
+
+  logic pending;
+  logic issued;
+  logic start;
+  logic hold;
+
+  // ==========================================================================
+  // Access issue
+  // ==========================================================================
+
+  assign start = map_req & ~map_ack & ~pending & ~issued;
+
+  // A write to the word that the mapper reads at the same edge waits, because
+  // the macro resolves both on one falling edge and the read result would be
+  // undefined. The mapper then reads the old entry.
+  assign hold   = ram_we & m_rd_en & (m_rd_addr == ram_addr);
+  assign ram_en = pending & ~hold;
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      ram_we    <= map_we;
+      ram_wstrb <= map_wstrb;
+      ram_addr  <= map_addr;
+      ram_wdata <= map_wdata;
+    end
+  end
+
+  // ==========================================================================
+  // Handshake
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pending <= 1'b0;
+      issued  <= 1'b0;
+      map_ack <= 1'b0;
+    end else begin
+      if (start) begin
+        pending <= 1'b1;
+      end
+      if (ram_en) begin
+        pending <= 1'b0;
+        issued  <= 1'b1;
+      end
+      if (issued) begin
+        issued  <= 1'b0;
+        map_ack <= 1'b1;
+      end
+      if (map_ack && !map_req) begin
+        map_ack <= 1'b0;
+      end
+    end
+  end
+
+  // Read data leaves the macro after the falling edge, so it is taken at the
+  // rising edge that follows the issue.
+  always_ff @(posedge clk) begin
+    if (issued && !ram_we) begin
+      map_rdata <= ram_rdata;
+    end
+  end
+
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+
+  same_word_write : assert property (
+    @(posedge clk) !(ram_en && ram_we && m_rd_en && (m_rd_addr == ram_addr))
+  );
+
+endmodule
