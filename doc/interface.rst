@@ -70,7 +70,10 @@ reset. Byte strobes apply to every register and to map words (the map RAM
 writes bytes). Bits marked reserved read as 0 and ignore writes. An access
 to an address not listed below completes with SLVERR, has no effect and
 reads as 0. Addresses are word aligned and the two low address bits are
-ignored.
+ignored. A write to STATUS completes with OKAY and has no effect. A map
+write with all strobes low completes with OKAY and changes no byte. The
+ready signals rise one cycle after the internal AXI reset ends, so an
+access offered in the first cycle after the reset is taken in the second.
 
 3. Registers
 ============
@@ -113,8 +116,9 @@ resource is given below.
 ==========================================  =====================================================
 Requests                                    Outcome
 ==========================================  =====================================================
-AW and AR in the same cycle, or both        The write is done first. The read returns the
-pending                                     written value.
+AW and AR in the same cycle, or both        Both are taken. The write is done first and the
+pending                                     read waits for its B response, so the read returns
+                                            the written value.
 Write and read of one register in one       Cannot occur, since one transaction is open at a
 cycle                                       time.
 An event sets an IRQ_STATUS bit while a     The bit stays set (set wins).

@@ -194,7 +194,13 @@ Pair without ``in_sos`` while idle  discarded                               none
 ==================================  ======================================  ===================  =========
 
 A page flip requested with ``in_sof`` happens on the transfer of that pair
-even if the symbol later ends with an error. After a core reset the unit is
+even if the symbol later ends with an error. A symbol of a disallowed size
+that the next ``in_sos`` ends raises SIZE_ERR only. While pairs are
+discarded after pair M/2, only ``in_sos`` ends the discard, and the
+discarded pairs raise no event (a pair with ``in_sof`` alone still raises
+MARKER_ERR). The pairs of a symbol that ends with a length error are still
+written into the load set, which is harmless since the symbol is sent as
+zeros. After a core reset the unit is
 idle, so a source that continues in mid-symbol has its pairs discarded with
 MARKER_ERR up to its next ``in_sos``.
 
@@ -495,7 +501,8 @@ cluster c, the weight is
 * w = T[11-i] when only LAST is set
 * w = 32768 otherwise
 
-and the factor is f = floor((G_c w + 16384) / 32768). Each component of the
+and the factor is f = floor((G_c w + 16384) / 32768). Taper weights can be
+set up to 65535, so w has up to 17 bits and f up to 18 bits. Each component of the
 output is sat16(floor((x f + 128) / 256)), where x is the bin's component.
 
 6.4 Output unit
