@@ -1,0 +1,101 @@
+# ==============================================================================
+# lectoure_dfts.toml  Sign-off configuration of the block
+# ==============================================================================
+
+include        = "signoff/lectoure_dfts.limits.toml"
+design         = "design.json"
+related_clocks = [["clk", "axi_clk"]]   # axi_clk is clk divided by two, edge-aligned
+
+[files]
+synth = "build/lectoure_dfts/synth/lectoure_dfts.v"
+def   = "build/lectoure_dfts/results/sky130hd/lectoure_dfts/base/6_final.def"
+gds   = "build/lectoure_dfts/results/sky130hd/lectoure_dfts/base/6_final.gds"
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+# func.sdc takes the core period from CORE_PERIOD, 12.5 ns unless a mode sets it.
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Port budgets beyond the locked ones
+# ------------------------------------------------------------------------------
+
+[[timing.port]]
+name       = ["scan_in*", "scan_out*"]
+input_pct  = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name       = ["in_*", "out_*"]
+modes      = ["shift"]
+input_pct  = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name       = ["s_axi_*", "irq"]
+modes      = ["shift"]
+input_pct  = [0, 50]
+output_pct = [0, 50]
+
+# ------------------------------------------------------------------------------
+# Macro pins
+# ------------------------------------------------------------------------------
+
+[[timing.macro_pin]]
+name   = ["*u_sram/addr0", "*u_sram/addr1", "*u_sram/wmask0"]
+reason = "the SRAM Liberty limits these pins to 0.04 ns, the last slew of its own tables, and no cell meets that at the slow corner, so they are held to the design limit of 0.5 ns in the SDC"
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "core reset pin into the two-flop synchronizer of clk"
+
+[[crossing]]
+scheme = "reset"
+from   = ["axi_rst_n"]
+modes  = ["func"]
+reason = "AXI reset pin into the two-flop synchronizer of axi_clk"
+
+[[crossing]]
+scheme = "static"
+from   = ["rst_n", "axi_rst_n"]
+modes  = ["shift"]
+reason = "held high by case analysis in shift mode, where test_mode bypasses both synchronizers"
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the scan flops are swapped in after the floorplan and the chains stitched after the first global placement"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes between clk and axi_clk"
