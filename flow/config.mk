@@ -1,0 +1,63 @@
+# ==============================================================================
+# config.mk  Layout settings for lectoure_dfts on sky130hd
+# ==============================================================================
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+VIEWS_DIR   ?= $(PROJECT_DIR)/build/lectoure_dfts/views
+SRAM_REF    := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+CELL_LIBS   := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+
+export DESIGN_NAME     = lectoure_dfts
+export DESIGN_NICKNAME = lectoure_dfts
+export PLATFORM        = sky130hd
+
+# ------------------------------------------------------------------------------
+# Views
+# ------------------------------------------------------------------------------
+
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/func.sdc
+
+export ADDITIONAL_LEFS = $(SRAM_REF)/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
+                         $(SRAM_REF)/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef
+export ADDITIONAL_GDS  = $(SRAM_REF)/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds \
+                         $(SRAM_REF)/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds
+
+# The SRAM views are run-time copies without the 0.04 ns pin slew limit, which
+# no cell meets and which stops design repair. The SDC holds those pins instead.
+SRAM_LIBS = $(VIEWS_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
+            $(VIEWS_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
+
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIBS)
+export FAST_LIB_FILES  = $(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIBS)
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+# Outline 5378.78 x 1536.80 um (3.5:1). The core is inset 40.8 um north and
+# south, where the SRAM write ports are wired, and 10.12 um east and west.
+export DIE_AREA  = 0 0 5378.78 1536.80
+export CORE_AREA = 10.12 40.8 5368.66 1496.00
+
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met4
+export IO_PLACER_H       = met3
+export IO_PLACER_V       = met2
+export MACRO_PLACE_HALO  = 10 10
+
+export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macros.tcl
+export TAPCELL_TCL         = $(PROJECT_DIR)/flow/tapcell.tcl
+export PDN_TCL             = $(PROJECT_DIR)/flow/pdn.tcl
+export POST_PDN_TCL        = $(PROJECT_DIR)/flow/pdn_check.tcl
+export POST_FLOORPLAN_TCL  = $(PROJECT_DIR)/flow/scan_swap.tcl
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL          = $(PROJECT_DIR)/flow/pins.tcl
+
+export PLACE_DENSITY   = 0.55
+export PLACE_PINS_ARGS = -exclude top:* -min_distance 2

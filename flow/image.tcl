@@ -1,0 +1,15 @@
+# ==============================================================================
+# image.tcl  Layout picture of a placed DEF
+# ==============================================================================
+
+set sram_lef $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef
+read_lef $::env(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
+read_lef $::env(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
+read_lef $sram_lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+read_lef $sram_lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef
+read_def $::env(DEF_FILE)
+
+# All nets are hidden, since the supply stripes would cover the placement and
+# batch mode takes one display option only. Cells are drawn only when they
+# span a few pixels, so the picture is rendered large and scaled down later.
+save_image -width 5000 -display_option {Nets/* false} $::env(IMAGE_FILE)
