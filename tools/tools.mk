@@ -56,6 +56,9 @@ equiv: $(RESULTS_DIR)/3_3_place_gp.odb
 
 SIM_EXE := $(shell command -v poppy)
 
+# four-state simulation of the reset check; the scripts append -f FILE
+export SIM_FOURSTATE = $(SIM_EXE) sim --threads 2 --build-threads 2
+
 # ------------------------------------------------------------------------------
 # Tool versions
 # ------------------------------------------------------------------------------
