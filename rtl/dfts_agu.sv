@@ -273,17 +273,33 @@ module dfts_agu
   // Checks
   // ==========================================================================
 
-  // The checks start once the reset is known to be low, so that a four-state
-  // simulation does not fire them before the synchronizer has filled.
+  // A four-state or random start state means nothing until the reset has
+  // acted, so the checks stay off while rst is high or unknown and until one
+  // edge after the first reset. That edge is skipped too, because an attempt
+  // there samples the state from before the reset cleared it.
+
+`ifndef SYNTHESIS
+
+  bit reset_seen = 1'b0;
+  bit checks_on  = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+    checks_on <= reset_seen;
+  end
 
   lane_digit_radix_4 : assert property (
-    @(posedge clk) disable iff (rst !== 1'b0)
+    @(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
     start |-> start_codes[2*start_lane_digit +: 2] == RADIX_4
   );
 
   word_in_range : assert property (
-    @(posedge clk) disable iff (rst !== 1'b0)
+    @(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
     running |-> base_word < 9'd300
   );
+
+`endif
 
 endmodule

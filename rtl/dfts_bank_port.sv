@@ -66,12 +66,28 @@ module dfts_bank_port (
   // Checks
   // ==========================================================================
 
-  // The checks start once the reset is known to be low, so that a four-state
-  // simulation does not fire them before the synchronizer has filled.
+  // A four-state or random start state means nothing until the reset has
+  // acted, so the checks stay off while rst is high or unknown and until one
+  // edge after the first reset. That edge is skipped too, because an attempt
+  // there samples the state from before the reset cleared it.
+
+`ifndef SYNTHESIS
+
+  bit reset_seen = 1'b0;
+  bit checks_on  = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+    checks_on <= reset_seen;
+  end
 
   read_write_same_word : assert property (
-    @(posedge clk) disable iff (rst !== 1'b0)
+    @(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
     (ram_rd_en && ram_wr_en) |-> ram_rd_addr != ram_wr_addr
   );
+
+`endif
 
 endmodule

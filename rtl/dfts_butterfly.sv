@@ -272,10 +272,6 @@ module dfts_butterfly
   assign late_negate_sin = late_radix5 ? late_index[2] || late_index == 3'd3
                                        : late_index == 3'd2;
 
-  // Radix changes only between passes and the latency never falls, so the
-  // first output of a group can never meet a late output of the group before.
-  assert property (@(posedge clk) disable iff (rst) !(stage1_valid && sum_valid));
-
   // ==========================================================================
   // Lanes
   // ==========================================================================
@@ -515,5 +511,35 @@ module dfts_butterfly
     assign out_data[32*lane +: 32] = result;
 
   end
+
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+
+  // A four-state or random start state means nothing until the reset has
+  // acted, so the checks stay off while rst is high or unknown and until one
+  // edge after the first reset. That edge is skipped too, because an attempt
+  // there samples the state from before the reset cleared it.
+
+`ifndef SYNTHESIS
+
+  bit reset_seen = 1'b0;
+  bit checks_on  = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+    checks_on <= reset_seen;
+  end
+
+  // Radix changes only between passes and the latency never falls, so the
+  // first output of a group can never meet a late output of the group before.
+  group_outputs_apart : assert property (
+    @(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
+    !(stage1_valid && sum_valid)
+  );
+
+`endif
 
 endmodule

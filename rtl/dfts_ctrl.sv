@@ -426,37 +426,53 @@ module dfts_ctrl
   // Checks
   // ==========================================================================
 
-  // The checks start once the reset is known to be low, so that a four-state
-  // simulation does not fire them before the synchronizer has filled.
+  // A four-state or random start state means nothing until the reset has
+  // acted, so the checks stay off while rst is high or unknown and until one
+  // edge after the first reset. That edge is skipped too, because an attempt
+  // there samples the state from before the reset cleared it.
+
+`ifndef SYNTHESIS
+
+  bit reset_seen = 1'b0;
+  bit checks_on  = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+    checks_on <= reset_seen;
+  end
 
   load_while_loaded : assert property (
-    @(posedge clk) disable iff (rst !== 1'b0)
+    @(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
     load_done |-> !loaded
   );
 
   drain_done_unexpected : assert property (
-    @(posedge clk) disable iff (rst !== 1'b0)
+    @(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
     drain_done |-> run_state == RUN_DRAIN
   );
 
   flip_without_accept : assert property (
-    @(posedge clk) disable iff (rst !== 1'b0)
+    @(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
     flip |-> accepted
   );
 
   done_without_symbol : assert property (
-    @(posedge clk) disable iff (rst !== 1'b0)
+    @(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
     ev_done |-> open_symbols != 3'd0
   );
 
   done_without_drain : assert property (
-    @(posedge clk) disable iff (rst !== 1'b0)
+    @(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
     ev_done |-> drains_open != 2'd0
   );
 
   mapper_busy_at_drain : assert property (
-    @(posedge clk) disable iff (rst !== 1'b0)
+    @(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
     drain_start |-> drains_open == 2'd0
   );
+
+`endif
 
 endmodule

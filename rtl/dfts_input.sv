@@ -444,10 +444,29 @@ module dfts_input
   // Assertions
   // ==========================================================================
 
-  a_banks_differ: assert property (@(posedge clk) disable iff (rst)
+  // A four-state or random start state means nothing until the reset has
+  // acted, so the checks stay off while rst is high or unknown and until one
+  // edge after the first reset. That edge is skipped too, because an attempt
+  // there samples the state from before the reset cleared it.
+
+`ifndef SYNTHESIS
+
+  bit reset_seen = 1'b0;
+  bit checks_on  = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+    checks_on <= reset_seen;
+  end
+
+  a_banks_differ: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
     wr_en[0] |-> (wr_bank[0] != wr_bank[1]));
 
-  a_no_transfer_in_hold: assert property (@(posedge clk) disable iff (rst)
+  a_no_transfer_in_hold: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
     (state == STATE_HOLD) |-> !in_ready);
+
+`endif
 
 endmodule

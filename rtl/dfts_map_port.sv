@@ -93,8 +93,28 @@ module dfts_map_port (
   // Checks
   // ==========================================================================
 
+  // A four-state or random start state means nothing until the reset has
+  // acted, so the checks stay off while rst is high or unknown and until one
+  // edge after the first reset. That edge is skipped too, because an attempt
+  // there samples the state from before the reset cleared it.
+
+`ifndef SYNTHESIS
+
+  bit reset_seen = 1'b0;
+  bit checks_on  = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+    checks_on <= reset_seen;
+  end
+
   same_word_write : assert property (
-    @(posedge clk) !(ram_en && ram_we && m_rd_en && (m_rd_addr == ram_addr))
+    @(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
+    !(ram_en && ram_we && m_rd_en && (m_rd_addr == ram_addr))
   );
+
+`endif
 
 endmodule

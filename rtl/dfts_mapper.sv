@@ -503,15 +503,36 @@ module dfts_mapper
   // Assertions
   // ==========================================================================
 
-  a_read_returns: assert property (@(posedge clk) disable iff (rst)
-    rd_valid == (stage_valid[6] & stage[6].read));
+  // A four-state or random start state means nothing until the reset has
+  // acted, so the checks stay off while rst is high or unknown and until one
+  // edge after the first reset. That edge is skipped too, because an attempt
+  // there samples the state from before the reset cleared it.
+
+`ifndef SYNTHESIS
+
+  bit reset_seen = 1'b0;
+  bit checks_on  = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+    checks_on <= reset_seen;
+  end
+
+  // A map entry read from a word that was never written makes the request
+  // unknown, and the check is then skipped for that beat.
+  a_read_returns: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
+    !$isunknown(stage_valid[6] & stage[6].read) |-> rd_valid == (stage_valid[6] & stage[6].read));
 
   // The last two stages of the previous symbol no longer use the factor
   // path or the descriptor.
-  a_start_when_idle: assert property (@(posedge clk) disable iff (rst)
+  a_start_when_idle: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
     drain_start |-> !walking && setup == 5'd0 && stage_valid[5:0] == 6'd0);
 
-  a_credit_bound: assert property (@(posedge clk) disable iff (rst)
+  a_credit_bound: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
     credits <= 5'(CREDITS));
+
+`endif
 
 endmodule

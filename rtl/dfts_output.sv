@@ -150,7 +150,26 @@ module dfts_output (
   // Assertions
   // ==========================================================================
 
-  a_no_overflow: assert property (@(posedge clk) disable iff (rst)
+  // A four-state or random start state means nothing until the reset has
+  // acted, so the checks stay off while rst is high or unknown and until one
+  // edge after the first reset. That edge is skipped too, because an attempt
+  // there samples the state from before the reset cleared it.
+
+`ifndef SYNTHESIS
+
+  bit reset_seen = 1'b0;
+  bit checks_on  = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+    checks_on <= reset_seen;
+  end
+
+  a_no_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
     push |-> (count < 4'(ENTRIES)) || pop);
+
+`endif
 
 endmodule

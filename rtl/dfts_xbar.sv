@@ -250,32 +250,48 @@ module dfts_xbar
   // Checks
   // ==========================================================================
 
-  // The checks start once the reset is known to be low, so that a four-state
-  // simulation does not fire them before the synchronizer has filled.
+  // A four-state or random start state means nothing until the reset has
+  // acted, so the checks stay off while rst is high or unknown and until one
+  // edge after the first reset. That edge is skipped too, because an attempt
+  // there samples the state from before the reset cleared it.
+
+`ifndef SYNTHESIS
+
+  bit reset_seen = 1'b0;
+  bit checks_on  = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+    checks_on <= reset_seen;
+  end
 
   engine_and_mapper_read : assert property (
-    @(posedge clk) disable iff (rst !== 1'b0)
+    @(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
     !(eng_rd_valid && map_req_valid)
   );
 
   write_address_with_data : assert property (
-    @(posedge clk) disable iff (rst !== 1'b0)
+    @(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
     eng_wr_valid == eng_wr_data_valid
   );
 
   mapper_read_during_write : assert property (
-    @(posedge clk) disable iff (rst !== 1'b0)
+    @(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
     !(map_req_valid && eng_wr_valid)
   );
 
   input_pair_same_bank : assert property (
-    @(posedge clk) disable iff (rst !== 1'b0)
+    @(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
     &load_req_en |-> load_req_bank[0] != load_req_bank[1]
   );
 
   engine_and_input_write : assert property (
-    @(posedge clk) disable iff (rst !== 1'b0)
+    @(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
     !(eng_wr_valid && |load_req_en && load_req_set == run_set)
   );
+
+`endif
 
 endmodule

@@ -34,4 +34,17 @@ bench-test:
 	signoff lock
 	signoff run signoff/lectoure_dfts.toml --only lock,design,bench --out build/signoff-bench
 
-test: model-test unit-test bench-test
+test: model-test unit-test xcheck bench-test
+
+# ------------------------------------------------------------------------------
+# Four-state reset check and scan shift simulation
+# ------------------------------------------------------------------------------
+
+.PHONY: xcheck scan-test
+
+xcheck:
+	bash tests/xcheck/run_xcheck.sh
+
+# the stitched netlist of the latest layout stage, or SCAN_NETLIST=FILE
+scan-test:
+	bash tests/scan/run_scan.sh $(SCAN_NETLIST)
