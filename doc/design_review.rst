@@ -39,7 +39,7 @@ and the test or run that covers it. Bench runs are named by their plusargs
        the other set, so its latency is about 2,800 cycles against 1,560.
      - serious
      - Latency is defined and measured at the symbol period, throughput in a
-       separate saturation run (specification, section 10).
+       separate saturation run (specification, section 11).
      - bench ``test=workload`` (latency), ``test=saturation`` (interval),
        both goals in the locked limits
    * - 3
@@ -76,7 +76,7 @@ and the test or run that covers it. Bench runs are named by their plusargs
        budget.
      - serious
      - Passes overlap from pass 2 on where the proof allows (96 points and
-       more), which gives 1,532 cycles (specification, section 10).
+       more), which gives 1,532 cycles (specification, section 11).
      - model proof (schedule and latency), bench ``test=workload``
    * - 8
      - The planned core gives 45% before taps and buffers, so about 47% at

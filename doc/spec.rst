@@ -573,10 +573,26 @@ held at 1 in shift mode. The scan ports are declared in the RTL with
 ---------
 
 ``LANES`` is fixed at 4. Fewer lanes cannot meet the latency limit of
-section 10, since three lanes take 2,000 issue cycles for 1,200 points
+section 11, since three lanes take 2,000 issue cycles for 1,200 points
 against a limit of 1,560 cycles. The cell count is reported as a result.
 
-10. Latency and Throughput
+10. Floorplan
+=============
+
+The block is a 3.5:1 strip between the downlink receive block (north) and
+the HARQ buffer (south), sized from the measured area at 45% utilization
+(standard cells, taps and macros over the core). Data flows west to east:
+the input unit next to the west pins, the bank field with set A along the
+north edge (read ports facing south) and set B along the south edge (read
+ports facing north), the engine and crossbars in the channel between them,
+and the map RAM, mapper, register file and output unit in the east zone.
+Pins are on the west (modulation mapper), east (IFFT) and south (AXI4-Lite,
+interrupt, clocks, resets, scan) edges, none on the north edge. Signals use
+met1 to met4. Met5 holds the supply stripes that join the SRAM rings and
+carry the supply pins. Sizes, positions and the grid are given in the
+floorplan document (Lectoure-DFTS floorplan, all sections).
+
+11. Latency and Throughput
 ==========================
 
 The latency of a 1,200-point symbol, from the transfer of its last input
