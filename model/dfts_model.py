@@ -6,7 +6,7 @@
 
 Samples are (re, im) tuples of Python integers. Every function follows the
 rules of the specification (Lectoure-DFTS DFT-spread precoder, sections 3 to
-6 and 10). The names and signatures below are used by other scripts and the
+6 and 11). The names and signatures below are used by other scripts and the
 testbench generator, so they are kept stable.
 """
 
