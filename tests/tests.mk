@@ -32,7 +32,7 @@ unit-test:
 
 bench-test:
 	signoff lock
-	signoff run signoff/lectoure_dfts.toml --only lock,design,bench --out build/signoff-bench
+	signoff run signoff/lectoure_dfts.toml --only lock,design,bench,mutants -j 8 --out build/signoff-bench
 
 test: model-test unit-test xcheck bench-test
 
