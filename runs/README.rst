@@ -21,7 +21,7 @@ Run    Commit          Stage reached      WNS (ns)  TNS      Hold (ns)       Ove
 r01    8555f96         synthesis          0.00      0.00     --              --        --     668,505 um2
                                                                                               cells, 70,070
                                                                                               instances
-r02    2ea7e98         detailed place     0.00      0.00     --              --        --     44.45% util.
+r02    2d53cef         detailed place     0.00      0.00     --              --        --     44.47% util.
 =====  ==============  =================  ========  =======  ==============  ========  =====  ==============
 
 2. Records

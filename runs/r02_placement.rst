@@ -26,6 +26,21 @@ Flow time, floorplan to      48 s (8 threads)
 detailed placement
 ===========================  ==============================================
 
+A second timing session on the same placed database (commit 2d53cef, in a
+clean clone, as CI builds it) read each mode's SDC at the slow corner with
+placement parasitics. The shift mode meets its 40 ns clock by far.
+
+==========  ===================  ========  ========
+Mode        Worst slack (ns)     WNS (ns)  TNS (ns)
+==========  ===================  ========  ========
+func        +0.405               0.000     0.000
+shift       +15.429              0.000     0.000
+==========  ===================  ========  ========
+
+The worst func endpoints are ``u_input.pairs_left[9]`` (+0.40 ns, from the
+in_* budget), ``u_butterfly.g_lane[1].sum_im[20]`` (+0.50 ns) and
+``u_input.wr_data[58]`` (+0.50 ns).
+
 The lines below are from the detailed placement report.
 
 ::

@@ -26,10 +26,10 @@ run yet.
 | Bit-exact output, all 34 sizes | model | pass | bench `test=sizes`, commit bb1b178 |
 | Schedule proof, 34 sizes | no conflict | pass | `model/prove_schedule.py`, commit 36f11a4 |
 | Synthesized cells | 114,000 (1.5 x 76,000) | 70,070 | synthesis r01 |
-| Setup at placement, func, ss 100 C | WNS >= -0.625 ns | see runs | placement r02 |
+| Setup at placement, ss 100 C | WNS >= -0.625 ns | func +0.405 ns, shift +15.4 ns worst slack | placement r02, commit 2d53cef |
 | Core clock, base revision | 12.5 ns signed off | open | not routed yet |
 | Core clock, stepping B | 12.0 ns signed off | open | not routed yet |
-| Utilization | 45% | see runs | placement r02 |
+| Utilization | 45% | 44.47% after placement | placement r02, commit 2d53cef |
 | Static IR drop | 3% | open | not routed yet |
 
 ## Status
