@@ -151,8 +151,9 @@ When a pair with ``in_sos`` is transferred, the following happens in order.
 2. A descriptor is captured: the current page, that page's size N_RB, both of
    that page's cluster gains and the twelve taper weights.
 3. The symbol starts loading if the unit was idle. If the unit was inside a
-   symbol, that symbol is closed with a length error (section 3.4) and the
-   pair is held in a one-pair register. ``in_ready`` is then low until a
+   symbol (loading it or discarding its last pairs), an open symbol is
+   closed with a length error (section 3.4) and the pair is held in a
+   one-pair register. ``in_ready`` is then low until a
    load set is free and ``CTRL.ENABLE`` is set, when the held pair becomes
    the first pair of the new symbol.
 
@@ -358,7 +359,7 @@ reads at edges T_p to T_p + M/4 - 1. The next pass starts at:
 * T_(p+1) = T_p + M/4 + D_(r_p) otherwise (the pass's last write at
   T_p + M/4 - 1 + D_(r_p) is waited out).
 
-The first mapper read of the set is at T_P + M/4 + D_(r_P) or later. The
+The first mapper read of the set is at T_P + M/4 + D_(r_P). The
 pass plan of section 5.1 makes D nondecreasing from pass 2 on, so the writes
 of two passes never fall in one cycle. The reference model checks for every
 size that every read of an address comes after the last write of that
