@@ -32,7 +32,7 @@ unit-test:
 
 bench-test:
 	signoff lock
-	signoff run signoff/lectoure_dfts.toml --only lock,design,bench,mutants -j 8 --out build/signoff-bench
+	signoff run signoff/lectoure_dfts.toml --only lock,design,bench,mutants,coverage -j 8 --out build/signoff-bench
 
 test: model-test unit-test xcheck bench-test
 
@@ -48,3 +48,25 @@ xcheck:
 # the stitched netlist of the latest layout stage, or SCAN_NETLIST=FILE
 scan-test:
 	bash tests/scan/run_scan.sh $(SCAN_NETLIST)
+
+# ------------------------------------------------------------------------------
+# Sign-off of the finished layout
+# ------------------------------------------------------------------------------
+
+FINAL_DIR := build/lectoure_dfts/results/sky130hd/lectoure_dfts/base
+
+.PHONY: signoff final-checks
+
+final-checks:
+	bash tests/xcheck/run_xcheck.sh --netlist $(FINAL_DIR)/6_final.v
+	bash tests/scan/run_scan.sh $(FINAL_DIR)/6_final.v
+	DEF_FILE=$(FINAL_DIR)/6_final.def CONFIG_FILE=flow/config.mk \
+	  openroad -no_init -no_splash -exit flow/check_floorplan.tcl
+
+# the command's verdict decides; the own checks run after it either way
+signoff: gds
+	signoff lock
+	status=0; \
+	signoff run signoff/lectoure_dfts.toml -j 8 || status=1; \
+	$(MAKE) --no-print-directory final-checks || status=1; \
+	exit $$status

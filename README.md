@@ -50,7 +50,7 @@ The test command is
 
 which checks the generated tables and test cases, runs the schedule proof and
 the model's tests, the unit benches, and the testbench through the sign-off
-command (`signoff run signoff/lectoure_dfts.toml --only lock,design,bench,mutants`).
+command (`signoff run signoff/lectoure_dfts.toml --only lock,design,bench,mutants,coverage`).
 Other targets: `make synth`, `make place`, `make ci-flow` (synthesis to global
 placement with its checks), `make equiv`, `make early`,
 `make check-floorplan`, `make image`.
