@@ -593,6 +593,20 @@ met1 to met4. Met5 holds the supply stripes that join the SRAM rings and
 carry the supply pins. Sizes, positions and the grid are given in the
 floorplan document (Lectoure-DFTS floorplan, all sections).
 
+The RTL was frozen at commit 2d53cef, and the outline was fixed from the
+areas measured on its routed layout (run r09). Later RTL changes need a reason from
+a report, a review or a failing test.
+
+======================================  ====================================
+Item                                    Value
+======================================  ====================================
+Die                                     5,378.78 x 1,536.80 um, 8,266,109 um2
+Core                                    5,358.54 x 1,455.20 um, 7,797,747 um2
+Standard cells (no taps or fill)        950,691 um2, 104,914 placed cells
+Macros                                  2,467,020 um2
+Utilization (cells, taps, macros)       44.94%
+======================================  ====================================
+
 11. Latency and Throughput
 ==========================
 

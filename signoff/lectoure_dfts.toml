@@ -99,3 +99,13 @@ reason = "the scan flops are swapped in after the floorplan and the chains stitc
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes between clk and axi_clk"
+
+[[allow]]
+what   = "constant_output"
+names  = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers OKAY (0) or SLVERR (2) only, so bit 0 of each response is always 0"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "accesses are word aligned and the two low address bits are ignored, as the interface specification states"

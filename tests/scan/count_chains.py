@@ -137,9 +137,12 @@ def trace(chain, instances, nets):
                 if SCAN_FLOP.search(master) and pin == "SCD":
                     stops.append(("flop", name, parity))
                 elif BUFFER.search(master) and pin == "A":
-                    queue.append((nets.find(pins_of[name]["X"]), parity))
+                    # a buffer left with its output open ends nothing
+                    if "X" in pins_of[name]:
+                        queue.append((nets.find(pins_of[name]["X"]), parity))
                 elif INVERTER.search(master) and pin == "A":
-                    queue.append((nets.find(pins_of[name]["Y"]), parity ^ 1))
+                    if "Y" in pins_of[name]:
+                        queue.append((nets.find(pins_of[name]["Y"]), parity ^ 1))
                 elif LATCH.search(master) and pin == "D":
                     lockups += 1
                     queue.append((nets.find(pins_of[name]["Q"]), parity))
