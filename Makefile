@@ -7,6 +7,8 @@ DESIGN      := lectoure_dfts
 BUILD_DIR   ?= $(PROJECT_DIR)/build/$(DESIGN)
 NUM_CORES   ?= 8
 
+PYTHON_EXE  ?= python3
+
 SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
@@ -36,7 +38,8 @@ export SYNTH_THREADS  := $(NUM_CORES)
 export SDC_HELPER_DIR := /opt/signoff
 export TECH_LEF       := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
 
-.PHONY: all synth views floorplan place place-timing ci-flow early check-floorplan image defs netlist clean
+.PHONY: all synth views floorplan place cts grt route final gds place-timing ci-flow early \
+        check-floorplan image route-image defs netlist clean
 
 .DEFAULT_GOAL := all
 
@@ -58,7 +61,12 @@ $(SYNTH_NETLIST): $(RTL_FILES) $(SDC_FILE) tools/synth.tcl
 # Views
 # ------------------------------------------------------------------------------
 
-VIEWS := $(addprefix $(VIEWS_DIR)/,$(notdir $(SRAM_LIBS)))
+SRAM_LEFS := $(SRAM_REF)/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
+             $(SRAM_REF)/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef
+
+VIEW_LIBS := $(addprefix $(VIEWS_DIR)/,$(notdir $(SRAM_LIBS)))
+VIEW_LEFS := $(addprefix $(VIEWS_DIR)/,$(notdir $(SRAM_LEFS)))
+VIEWS     := $(VIEW_LIBS) $(VIEW_LEFS)
 
 views: $(VIEWS)
 
@@ -68,6 +76,13 @@ views: $(VIEWS)
 $(VIEWS_DIR)/%.lib: $(SRAM_REF)/lib/%.lib
 	mkdir -p $(VIEWS_DIR)
 	sed 's/max_transition *: *0\.04 *;/max_transition : 0.15 ;/' $< > $@
+
+# Run-time copy with a gate area on every input pin. The SRAM LEFs state no
+# antenna values, so without it the router's antenna check passes nets that
+# break the rule in the GDS.
+$(VIEWS_DIR)/%.lef: $(SRAM_REF)/lef/%.lef
+	mkdir -p $(VIEWS_DIR)
+	sed '/DIRECTION INPUT *;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
 
 # ------------------------------------------------------------------------------
 # Layout
@@ -79,13 +94,19 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        NUM_CORES=$(NUM_CORES) SDC_FILE=$(SDC_FILE)
 ORFS_KEEP = -o $(RESULTS_DIR)/1_2_yosys.v -o $(RESULTS_DIR)/1_2_yosys.sdc
 
-FLOW_SOURCES := $(wildcard $(PROJECT_DIR)/flow/*.tcl) $(PROJECT_DIR)/flow/config.mk
+# Each stage depends on its own hooks, so that a change reruns the flow from
+# the stage that it affects.
+FLOW_CONFIG   := $(PROJECT_DIR)/flow/config.mk
+PLACE_SOURCES := $(addprefix $(PROJECT_DIR)/flow/,macros.tcl tapcell.tcl pins.tcl pdn.tcl \
+                   pdn_check.tcl scan_swap.tcl scan_stitch.tcl padding.tcl) $(FLOW_CONFIG)
+CTS_SOURCES   := $(addprefix $(PROJECT_DIR)/flow/,padding.tcl cts_repair.tcl) $(FLOW_CONFIG)
+GRT_SOURCES   := $(addprefix $(PROJECT_DIR)/flow/,route_setup.tcl antennas.tcl) $(FLOW_CONFIG)
 
 $(RESULTS_DIR)/1_synth.odb: $(SYNTH_NETLIST) $(VIEWS)
 	rm -f $(RESULTS_DIR)/1_*
 	$(ORFS) synth
 
-$(RESULTS_DIR)/2_floorplan.odb: $(RESULTS_DIR)/1_synth.odb $(FLOW_SOURCES)
+$(RESULTS_DIR)/2_floorplan.odb: $(RESULTS_DIR)/1_synth.odb $(PLACE_SOURCES)
 	$(ORFS) $(ORFS_KEEP) clean_floorplan clean_place
 	$(ORFS) $(ORFS_KEEP) floorplan
 
@@ -95,8 +116,35 @@ $(RESULTS_DIR)/3_3_place_gp.odb: $(RESULTS_DIR)/2_floorplan.odb
 $(RESULTS_DIR)/3_place.odb: $(RESULTS_DIR)/3_3_place_gp.odb
 	$(ORFS) $(ORFS_KEEP) place
 
+$(RESULTS_DIR)/4_cts.odb: $(RESULTS_DIR)/3_place.odb $(CTS_SOURCES)
+	$(ORFS) $(ORFS_KEEP) do-cts
+	$(ORFS) $(ORFS_KEEP) 4_cts.odb.def
+
+$(RESULTS_DIR)/5_1_grt.odb: $(RESULTS_DIR)/4_cts.odb $(GRT_SOURCES)
+	$(ORFS) $(ORFS_KEEP) do-5_1_grt
+	$(ORFS) $(ORFS_KEEP) 5_1_grt.odb.def
+
+$(RESULTS_DIR)/5_route.odb: $(RESULTS_DIR)/5_1_grt.odb
+	$(ORFS) $(ORFS_KEEP) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) $(ORFS_KEEP) 5_route.odb.def
+
+# The final stage writes 6_final.def itself, beside 6_final.odb.
+$(RESULTS_DIR)/6_final.def: $(RESULTS_DIR)/5_route.odb
+	$(ORFS) $(ORFS_KEEP) do-finish
+
+# The merged GDS has the pin shapes on datatype 16 only. They are copied to
+# datatype 20 as well, or a wire of the level above can stop short of them.
+$(RESULTS_DIR)/6_final.gds: $(RESULTS_DIR)/6_final.def $(PROJECT_DIR)/flow/gds_pins.py
+	$(ORFS) $(ORFS_KEEP) do-gds
+	$(PYTHON_EXE) $(PROJECT_DIR)/flow/gds_pins.py $(RESULTS_DIR)/6_1_merged.gds $@
+
 floorplan: $(RESULTS_DIR)/2_floorplan.odb
 place: $(RESULTS_DIR)/3_place.odb defs netlist image
+cts: $(RESULTS_DIR)/4_cts.odb
+grt: $(RESULTS_DIR)/5_1_grt.odb
+route: $(RESULTS_DIR)/5_route.odb
+final: $(RESULTS_DIR)/6_final.def route-image
+gds: $(RESULTS_DIR)/6_final.gds final
 
 STAGES := 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_floorplan \
           3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_place
@@ -120,11 +168,18 @@ $(BUILD_DIR)/$(DESIGN).png: $(RESULTS_DIR)/3_place.odb
 	  openroad -no_init -no_splash -exit $(PROJECT_DIR)/flow/image.tcl
 	magick $(BUILD_DIR)/$(DESIGN)_full.png -resize 1200x $@
 
+route-image: $(BUILD_DIR)/$(DESIGN)_routed.png
+
+$(BUILD_DIR)/$(DESIGN)_routed.png: $(RESULTS_DIR)/6_final.def
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=$(BUILD_DIR)/$(DESIGN)_routed_full.png SHOW_ROUTES=1 \
+	  openroad -no_init -no_splash -exit $(PROJECT_DIR)/flow/image.tcl
+	magick $(BUILD_DIR)/$(DESIGN)_routed_full.png -resize 1200x $@
+
 # ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-SLOW_LIBS = $(firstword $(SYNTH_LIBS)) $(VIEWS)
+SLOW_LIBS = $(firstword $(SYNTH_LIBS)) $(VIEW_LIBS)
 
 ci-flow: $(RESULTS_DIR)/3_3_place_gp.odb
 	ODB_FILE=$< SLOW_LIB_FILES="$(SLOW_LIBS)" $(PNR_CMD) $(PROJECT_DIR)/flow/ci_checks.tcl

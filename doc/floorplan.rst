@@ -143,30 +143,226 @@ flop whose output feeds exactly one other flop, which keeps the first stage of
 every synchronizer off the scan outputs. The order of each chain is written
 to ``scan_chains.rpt`` in the flow's report folder.
 
-6. Results
+6. Clock Tree
+=============
+
+6.1 Structure
+-------------
+
+Both clocks enter at the middle gap of set B (section 3). The root of each
+tree sits at its pin, and the trunk climbs the gap into the middle of the
+central channel. From there the tree spreads east and west along the channel
+to the banks and the engine, and on to the east zone. The sinks of each tree
+are listed below.
+
+===========  ============================================================
+Clock        Sinks
+===========  ============================================================
+``clk``      9,559 registers, 18 SRAM clock pins and 4 clock gates, which
+             drive 7,601 of the registers
+``axi_clk``  436 registers of the register file
+===========  ============================================================
+
+The SRAM clock pins are leaves of the register tree, like the read-capture
+flops beside them, so a macro and its capture flops take one edge. They get
+no tree of their own, and on the final layout they arrive between 0.28 ns
+before and 0.06 ns after the mean register arrival at the slow corner. The
+registers on port paths also sit on the ordinary leaves, and no skew is
+built in on purpose, so that the port budgets of the SDC, which count from
+the mean register arrival, hold for all of them.
+
+6.2 Settings
+------------
+
+The tree is built with the settings below.
+
+=========================  ==========  ==========================================
+Setting                    Value       Reason
+=========================  ==========  ==========================================
+Leaf slew aim (slow)       0.15 ns     The limit of 150 ps holds at the typical
+                                       corner, where the same tree reads about
+                                       30% faster
+Non-default rule           root only   Double-spaced trunks took horizontal
+                                       tracks at the channel centre
+Skew limit                 none        A limit of 0.25 ns made the builder keep
+                                       a reserve and lengthened the tree by
+                                       0.45 ns
+=========================  ==========  ==========================================
+
+6.3 Balance of the two clocks
+-----------------------------
+
+``axi_clk`` reaches its 436 registers about 1.5 ns before ``clk`` reaches its
+9,559, and paths between the two clocks are timed as synchronous. After the
+tree is built, ``flow/cts_repair.tcl`` reads the SDC again, takes the mean
+register arrival of each clock at the slow corner, and adds ``clkbuf_4``
+cells at the ``axi_clk`` pin until the two means are within half a stage
+(about 0.1 ns). The current layout has eight such cells. The mean arrivals
+on the final layout are listed below, from the extraction that sign-off
+makes.
+
+=========  ==============  ==================  =================
+Corner     ``clk`` (ns)    ``axi_clk`` (ns)    Difference (ns)
+=========  ==============  ==================  =================
+slow       3.568           3.447               0.122
+typical    2.003           1.925               0.078
+fast       1.342           1.299               0.042
+=========  ==============  ==================  =================
+
+The line is set at the slow corner from placement estimates. The tree of
+``clk`` holds more wire than the line, so the extraction at maximum RC makes
+it later by a further 0.09 ns. Hold repair covers the difference at the fast
+corner.
+
+6.4 Repair after the tree
+-------------------------
+
+The flow's own repair in the tree stage is off. The hook marks the tree as
+built and sources the functional SDC again, so that the port delays take the
+mean register arrival as their reference. Its path comes from
+``FUNC_SDC_FILE``, because ``SDC_FILE`` is no longer set in that stage. The
+hook then repairs setup and hold at both corners, with a hold margin of
+0.15 ns, and legalizes. Every legalization keeps one free site beside each
+``conb_1`` (section 7.5).
+
+``scan_en`` reaches its 9,978 loads through a buffer tree that the placement
+repair builds for slew and capacitance. No buffer of that tree drives more
+than 21 pins.
+
+7. Routing
 ==========
 
-The results of the first full run of the integrated RTL are listed below.
-Timing is setup at the slow corner (ss, 1.60 V, 100 C) in functional mode,
-with ideal clocks and placement parasitics.
+7.1 Layers
+----------
+
+Signals use met1 to met4, and met5 holds the supply stripes alone. The use
+of each layer on the final layout is listed below.
+
+=======  ==========  ===============================  ================
+Layer    Direction   Use                              Wire (um)
+=======  ==========  ===============================  ================
+met1     horizontal  signals, cell rails              2,095,282
+met2     vertical    signals                          1,675,905
+met3     horizontal  signals, clock trunks            1,331,091
+met4     vertical    signals, clock trunks, straps    605,456
+met5     horizontal  supply stripes only              0
+=======  ==========  ===============================  ================
+
+Clock nets that reach no register or macro pin are routed on met3 and met4.
+
+7.2 Capacity at the channel centre
+----------------------------------
+
+Every east-west bus of the crossbars and the mapper crosses the middle of the
+central channel, where the engine sits. About 1,240 nets cross the line
+x = 2,200 um, against about 2,100 horizontal tracks in the channel, so the
+channel as a whole has room, but the engine area is the tightest part of the
+block. The global router holds back part of each layer for the detailed
+router. The settings that bear on this area are listed below.
+
+================================  ======================  =========================================
+Setting                           Value                   Reason
+================================  ======================  =========================================
+Capacity held back, met1 to met4  0.30, 0.20, 0.10, 0.10  met1 loses most to pins and rails, met4
+                                                          to the straps
+Placement density                 0.40                    Spreads the channel evenly from x = 600
+                                                          to 3,250 um
+Routability target of the placer  0.85                    At the default of 1.0 the placer filled
+                                                          the centre to the full horizontal
+                                                          capacity, and 17 gcell edges overflowed
+                                                          once repair had added its buffers
+================================  ======================  =========================================
+
+7.3 Nets under case analysis
+----------------------------
+
+``test_mode`` is held by case analysis in both modes, so the timer gives its
+net no slew, and the repair steps of the flow leave it as placement left
+it. Its net runs about 3.3 mm from the south-west pins to the reset
+synchronizers beside the register file. Sign-off holds every net to the
+slew limit, and extracted a slew of 0.88 ns on a 700 um stretch of it that a
+``clkbuf_2`` drove. The repair after antenna repair therefore lifts the case
+analysis on ``test_mode`` for its own run and sets it again afterwards.
+
+7.4 Antennas
+------------
+
+The SRAM LEFs give no gate area for their inputs, so the flow reads run-time
+copies (in ``build/lectoure_dfts/views``) that give every input pin an
+``ANTENNAGATEAREA`` of 0.06 um2. After global routing, antennas are repaired
+with a margin of 30% on the ratios. The repair places repeaters on some of
+the longest nets, the stream inputs among them, so slew and then setup and
+hold are repaired once more. Slew is repaired there to 20% under the limits,
+because the sign-off extraction at maximum RC put two of these repeaters 2%
+over them. The detailed router checks again and bridges the remaining
+violations on higher metal.
+
+7.5 Tie cells
+-------------
+
+A ``conb_1`` that abuts some cells (``o21ai_0``, ``and3_1``) breaks the nitride
+poly cut spacing rule. One free site is kept on each side of every
+``conb_1`` at each legalization, in placement, after the tree, at global
+routing and at detailed routing.
+
+7.6 Final layout
+----------------
+
+The final stage writes ``6_final.odb`` and ``6_final.def`` beside it, since
+only the DEF can be read by other tools. The GDS is merged from the DEF and
+the cell and macro GDS. The block's pin shapes come out of the merge on
+datatype 16 alone, so ``flow/gds_pins.py`` copies them to datatype 20 in
+``6_final.gds``, where a wire of the level above can meet them. ``make gds``
+rebuilds the whole flow from synthesis to this GDS, and ``make route-image``
+draws the routed layout without its supply nets.
+
+8. Results
+==========
+
+The results of the current run are listed below. Setup is at the slow
+corner (ss, 1.60 V, 100 C) and hold at the fast corner (ff, 1.95 V, -40 C),
+in functional mode. Placement timing is with ideal clocks and placement
+parasitics, and the final figures are from the sign-off extraction. Paths
+through the SRAMs rest on their typical view, so their slacks are
+estimates.
 
 =========================================  ==========================
 Figure                                     Value
 =========================================  ==========================
 Cells after synthesis                      70,070 (9,974 registers)
 Area after synthesis, with macros          3,135,525 um2
-Utilization after detailed placement       44.45%
-Worst setup slack after placement          +0.365 ns (WNS 0, TNS 0)
-Shortest ``clk`` period after placement    12.13 ns
+Utilization after detailed placement       44.81%
+Worst setup slack after placement          -0.227 ns (TNS -0.281 ns)
+Shortest ``clk`` period after placement    12.73 ns
 Chain lengths                              1,246 to 1,247 flops
 Lockup latches                             3 (chains 4, 5 and 7)
-Synthesis time (8 threads)                 36 s
-Floorplan to detailed placement            48 s
+Clock buffers and inverters                1,198, with 8 in the line
+Worst setup and hold after the tree        +0.145 ns, +0.150 ns
+Global-route overflow                      0
+Worst setup after global routing           -0.022 ns (one endpoint)
+Router violations                          0
+Final worst setup slack, slow corner       +0.043 ns
+Final worst hold slack, fast corner        +0.128 ns
+Final utilization                          44.94%
+Clock-pin slew at the typical corner       103 ps
+Port skew from the mean arrival            0.161 ns
+Slew, capacitance and fanout violations    0
+``make gds`` from a clean checkout         6 min 17 s (8 threads)
 =========================================  ==========================
+
+On this layout the sign-off checks of placement, macros, grid, routing,
+antennas, corners, parasitics, slack, clocks and electrical limits passed.
+Power, IR drop, DRC, LVS and the logic checks were not run on it.
 
 ``make check-floorplan`` holds the detailed placement to these targets:
 utilization of 45% within 2 points, the 3.5:1 outline, macro orientations
 and edges, no cell inside a macro halo, the pin sides, met1 to met4 for
 signals with met5 stripes on both supplies, and eight complete chains whose
-lengths differ by at most 10%. The clock tree, routing, hold repair and IR
-drop were not run with this floorplan.
+lengths differ by at most 10%.
+
+The worst path at every stage runs from ``in_sof`` on the west edge to
+``u_input.pairs_left``, which the placer keeps near the register file about
+3.4 mm away. It has 1.7 ns of wire and 4.6 ns of logic after the 5.0 ns of
+the input budget, and moves by up to 0.25 ns between placements that differ
+only slightly. Holding the input unit in the west zone made it worse, since
+the unit also reads the page size and gains from the register file.

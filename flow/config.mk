@@ -17,13 +17,16 @@ export PLATFORM        = sky130hd
 
 export SDC_FILE ?= $(PROJECT_DIR)/constraints/func.sdc
 
-export ADDITIONAL_LEFS = $(SRAM_REF)/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
-                         $(SRAM_REF)/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef
+# The SRAM LEFs are run-time copies with a gate area on each input pin, which
+# lets antenna repair see the macros' inputs.
+export ADDITIONAL_LEFS = $(VIEWS_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
+                         $(VIEWS_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8.lef
 export ADDITIONAL_GDS  = $(SRAM_REF)/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds \
                          $(SRAM_REF)/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds
 
-# The SRAM views are run-time copies without the 0.04 ns pin slew limit, which
-# no cell meets and which stops design repair. The SDC holds those pins instead.
+# The SRAM timing views are run-time copies in which the 0.04 ns pin slew
+# limit, which no cell meets and which stops design repair, becomes 0.15 ns.
+# The SDC holds those pins to the design limit.
 SRAM_LIBS = $(VIEWS_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
             $(VIEWS_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
 
@@ -59,5 +62,41 @@ export POST_FLOORPLAN_TCL  = $(PROJECT_DIR)/flow/scan_swap.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL          = $(PROJECT_DIR)/flow/pins.tcl
 
-export PLACE_DENSITY   = 0.55
+export PLACE_DENSITY   = 0.40
 export PLACE_PINS_ARGS = -exclude top:* -min_distance 2
+
+# The placer holds the routing demand to 85% of the capacity, so that the tree
+# and the repair buffers still find tracks at the centre of the channel.
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.85
+
+export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/padding.tcl
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+# The leaf slew aim at the slow corner equals the 150 ps limit that applies at
+# the typical corner, where the routed tree then reads about 105 ps. Only the
+# root nets get the double-spaced rule, which leaves met3 at the channel
+# centre to the signals.
+export CTS_ARGS = -max_slew 0.15 -apply_ndr root_only
+
+export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/padding.tcl
+export POST_CTS_TCL           = $(PROJECT_DIR)/flow/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export FUNC_SDC_FILE          = $(PROJECT_DIR)/constraints/func.sdc
+
+export HOLD_SLACK_MARGIN  = 0.15
+export SETUP_SLACK_MARGIN = 0.0
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+export PRE_GLOBAL_ROUTE_TCL  = $(PROJECT_DIR)/flow/route_setup.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/antennas.tcl
+export PRE_DETAIL_ROUTE_TCL  = $(PROJECT_DIR)/flow/padding.tcl
+
+# Antenna repair runs in the global-route hook with a ratio margin, in place of
+# the flow's own pass without one.
+export SKIP_ANTENNA_REPAIR = 1
