@@ -15,16 +15,33 @@ with ideal clocks before the clock tree. Hold, overflow and router DRC are
 given from the stage that measures them. SRAM timing rests on the macros'
 typical view only, so every slack here is an estimate.
 
-=====  ==============  =================  ========  =======  ==============  ========  =====  ==============
-Run    Commit          Stage reached      WNS (ns)  TNS      Hold (ns)       Overflow  DRC    Area
-=====  ==============  =================  ========  =======  ==============  ========  =====  ==============
-r01    8555f96         synthesis          0.00      0.00     --              --        --     668,505 um2
-                                                                                              cells, 70,070
-                                                                                              instances
-r02    2d53cef         detailed place     0.00      0.00     --              --        --     44.47% util.
-=====  ==============  =================  ========  =======  ==============  ========  =====  ==============
+=====  ========  ===================  ========  ========  ==========  =========  =====  ===============
+Run    Commit    Stage reached        WNS (ns)  TNS (ns)  Hold (ns)   Overflow   DRC    Area
+=====  ========  ===================  ========  ========  ==========  =========  =====  ===============
+r01    8555f96   synthesis            0.00      0.00      --          --         --     668,505 um2,
+                                                                                        70,070 cells
+r02    2d53cef   detailed placement   0.00      0.00      --          --         --     44.47% util.
+r03    flow      clock tree (repair)  +0.220    0.00      +0.150      --         --     45%
+r04    flow      global route, D2     0.00      0.00      +0.150      6 edges    --     45%
+r05    flow      global route, H2     -0.022    -0.022    +0.151      0          --     45%
+r06    flow      global route, J      -0.752    -2.347    --          51 edges   --     rejected
+r07    flow      routed, H2           +0.052    0.00      +0.121      0          0      44.94% util.
+r08    flow      routed, S            --        --        --          0          0      44.94% util.
+r09    1a7ed20   whole sign-off, S    +0.052    0.00      +0.121      0          0      44.94% util.
+r10    f7e3772   routed, T, checks    +0.043    0.00      +0.128      0          0      44.94% util.
+=====  ========  ===================  ========  ========  ==========  =========  =====  ===============
+
+Runs r03 to r08 were made while the clock-tree, routing and repair hooks
+were written. Their flow state is the one described in each record, and
+the committed flow is that of run T in r08. Run r10 is run T with the
+layout and timing checks of sign-off (placement, macros, grid, routing,
+antennas, corners, parasitics, slack, clocks and electrical limits), all of
+which passed; its record is r08. Setup and hold of r07 and r09
+are sign-off's own figures after extraction. The DRC column is the router's
+count of violations.
 
 2. Records
 ==========
 
-The records are ``r01_synthesis.rst`` and ``r02_placement.rst``.
+Each run has a record ``rNN_*.rst`` in this folder. The first whole
+sign-off run's figures are kept in ``signoff.csv`` (run r09).

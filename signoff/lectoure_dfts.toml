@@ -15,11 +15,15 @@ gds   = "build/lectoure_dfts/results/sky130hd/lectoure_dfts/base/6_final.gds"
 # Macros
 # ------------------------------------------------------------------------------
 
+# run-time LEF copies that add the input pins' antenna gate area, which the
+# kit's LEFs lack; the layout is made with them
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef  = "build/lectoure_dfts/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef  = "build/lectoure_dfts/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 # ------------------------------------------------------------------------------
 # Modes

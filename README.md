@@ -11,36 +11,52 @@ interrupt, targeted at 80 MHz (base revision) and 83.33 MHz (stepping B).
 
 ![Placed layout](runs/layout.png)
 
-The picture is the placed design of run r02 (section "Runs" below).
+The picture is the routed layout of run r10 (commit f7e3772, see [runs/README.rst](runs/README.rst)): set A along the north edge, set B along the south edge, the engine in the channel between them, the map RAM in the south-east.
 
 ## Targets and results
 
 The table gives each target against the measured result, with the run and
-commit that produced it. A dash means the stage that measures it has not been
-run yet.
+commit that produced it. Run r09 (commit 1a7ed20) is the first whole sign-off run, made on the
+layout of an intermediate flow state (run S in `runs/r08_test_mode_slew.rst`);
+the committed flow's layout (run T) has had the own checks but not yet a
+whole run.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Latency of a 1,200-point symbol | 1,560 cycles | 1,532 cycles | bench `test=workload`, commit bb1b178 |
-| Symbol interval, never-idle source | 5,700 cycles | 1,828 cycles | bench `test=saturation`, commit bb1b178 |
-| Bit-exact output, all 34 sizes | model | pass | bench `test=sizes`, commit bb1b178 |
-| Schedule proof, 34 sizes | no conflict | pass | `model/prove_schedule.py`, commit 36f11a4 |
+| Latency of a 1,200-point symbol | 1,560 cycles | 1,532 cycles, on RTL and both netlists | bench `test=workload`, r09 |
+| Symbol interval, never-idle source | 5,700 cycles | 1,828 cycles | bench `test=saturation`, r09 |
+| Bit-exact output, all 34 sizes | model | pass | bench `test=sizes`, r09 |
+| Mutants caught (all / control) | 85% / 70% | 93% / 80% | r09 |
+| Coverage (lines / branches) | 90% / 90% | 99.85% / 99.47% | r09 |
 | Synthesized cells | 114,000 (1.5 x 76,000) | 70,070 | synthesis r01 |
-| Setup at placement, ss 100 C | WNS >= -0.625 ns | func +0.405 ns, shift +15.4 ns worst slack | placement r02, commit 2d53cef |
-| Core clock, base revision | 12.5 ns signed off | open | not routed yet |
-| Core clock, stepping B | 12.0 ns signed off | open | not routed yet |
-| Utilization | 45% | 44.47% after placement | placement r02, commit 2d53cef |
-| Static IR drop | 3% | open | not routed yet |
+| Setup, func, ss 100 C, 12.5 ns | slack >= 0 | +0.043 ns | r10 (run T) |
+| Hold, ff -40 C | slack >= 0 | +0.128 ns | r10 (run T) |
+| Setup, shift, 40 ns | slack >= 0 | +14.9 ns | r07 |
+| Clock-pin slew at typical | 150 ps | 103 ps | r10 (run T) |
+| Port register skew | 0.5 ns | 0.161 ns | r10 (run T) |
+| Static IR drop | 3% | 0.12% (VDD, fed at the met5 pins) | r09 |
+| Slew limit (SDC) | 0.5 ns | met (run S had 2 pins over on test_mode, 0.885 ns) | r10 (run T), r09 |
+| Router DRC / antenna | 0 | 0 / 0 | r09, r10 |
+| DRC (kit deck) / LVS | clean | see r09 / pass | r09 |
+| Utilization | 45% | 44.94% | r09, r10 |
+| Core clock, stepping B | 12.0 ns signed off | not run | open |
 
 ## Status
 
 Closed: the specification, the reference model and its schedule proof, the
-full RTL, the testbench with both throughput figures, the constraints of both
-modes, and the flow through detailed placement with scan chains stitched.
+full RTL (frozen at commit 2d53cef), the testbench with both throughput
+figures, mutants and coverage, the constraints of both modes, the flow from
+synthesis to GDS with a designed clock tree, scan chains and met5 supply
+stripes, and a first whole sign-off run.
 
-Open: clock tree, routing, GDS and the whole sign-off; stepping B. Every item
-that does not pass yet stands in `signoff/pending` with its reason. The
-design is not signed off.
+Open: the design is not signed off. The whole run r09 was made on an
+intermediate layout, where the slew of the test_mode net was over its limit.
+The committed flow's layout (run T) passes the layout and timing checks
+(r10) but needs a whole run, with the decks and the record, and two own
+checks fail on the final netlist and DEF (unknown scan outputs after reset, and the floorplan
+check's reading of clock domains behind the tree). Each item stands in
+`signoff/pending` with its figure. Stepping B (12.0 ns by ECO rounds) has
+not been started.
 
 ## Building and testing
 
