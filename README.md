@@ -69,7 +69,11 @@ the model's tests, the unit benches, and the testbench through the sign-off
 command (`signoff run signoff/lectoure_dfts.toml --only lock,design,bench,mutants,coverage`).
 Other targets: `make synth`, `make place`, `make ci-flow` (synthesis to global
 placement with its checks), `make equiv`, `make early`,
-`make check-floorplan`, `make image`.
+`make check-floorplan`, `make gds` (the whole flow to the merged GDS, about
+six minutes on eight threads), and `make signoff`, which builds the GDS, runs
+the sign-off command whole and then the project's own checks on the final
+netlist and DEF (four-state reset check, scan shift simulation, floorplan and
+scan targets).
 
 The project needs the installed sign-off command `signoff`, the sky130A PDK
 with the sky130 SRAM macros in `$PDK_ROOT`, OpenROAD-flow-scripts in
