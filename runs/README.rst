@@ -27,7 +27,7 @@ r05    flow      global route, H2     -0.022    -0.022    +0.151      0         
 r06    flow      global route, J      -0.752    -2.347    --          51 edges   --     rejected
 r07    flow      routed, H2           +0.052    0.00      +0.121      0          0      44.94% util.
 r08    flow      routed, S            --        --        --          0          0      44.94% util.
-r09    1a7ed20   whole sign-off, S    +0.052    0.00      +0.121      0          0      44.94% util.
+r09    1a7ed20   whole sign-off, S    +0.108    0.00      +0.113      0          0      44.93% util.
 r10    f7e3772   routed, T, checks    +0.043    0.00      +0.128      0          0      44.94% util.
 =====  ========  ===================  ========  ========  ==========  =========  =====  ===============
 
@@ -44,4 +44,5 @@ count of violations.
 ==========
 
 Each run has a record ``rNN_*.rst`` in this folder. The first whole
-sign-off run's figures are kept in ``signoff.csv`` (run r09).
+sign-off run's figures are kept in ``signoff.csv``, written by the sign-off
+command with ``--record`` in run r09.

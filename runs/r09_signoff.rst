@@ -28,26 +28,27 @@ structure      2 constant outputs and 4 unread inputs not yet listed; they
                bits, now listed with their reasons
 electrical     2 pins over the 0.5 ns slew limit on the test_mode net, worst
                0.885 ns at ss (r08)
-drc            see section 2
 lock           not applicable in the clone, which has no locked files beside
                it; CI compares them
 =============  =============================================================
 
-The figures below are from the run's report.
+The figures below are from the run's report. They are recorded in
+``signoff.csv``, which the run wrote (``signoff run --record``).
 
 ==========================================  =============================
 Figure                                      Value
 ==========================================  =============================
-Setup slack, func, ss 100 C                 +0.052 ns
-Hold slack, func, ff -40 C                  +0.121 ns
-Setup slack, shift, ss 100 C                +14.876 ns
-Clock-pin slew at typical                   103 ps (limit 150)
-Port skew                                   0.159 ns (limit 0.5)
+Setup slack, func, ss 100 C                 +0.108 ns
+Hold slack, func, ff -40 C                  +0.113 ns
+Setup slack, shift, ss 100 C                +15.315 ns
+Clock-pin slew at typical                   101 ps (limit 150)
+Port skew                                   0.112 ns (limit 0.5)
 Router violations                           0
 Antenna violations                          0
 Static IR drop, VDD                         0.12% (limit 3%)
-Utilization                                 44.94%
-Placed cells                                104,914
+Utilization                                 44.93%
+Placed cells                                105,019
+Power, workload run at 12.5 ns, typical      140.3 mW
 ==========================================  =============================
 
 The gate-level runs passed every bench run on the synthesized and the final
@@ -70,7 +71,15 @@ Lines from the run::
 2. Decks
 ========
 
-DRC_RESULT
+The kit's DRC deck found no violation in the GDS of run S, and LVS
+matched every pin and port. Both treat the SRAMs as black boxes, and DRC
+density was not checked. The run took 92 minutes, most of it in DRC.
+
+::
+
+  FAIL  drc          3 of 4 items passed, 5521 s
+        fail pending/*: nothing fails under the pending row lectoure_dfts:drc
+        note: density was not checked
 
 3. Own Checks on the Final Layout
 =================================

@@ -37,7 +37,8 @@ whole run.
 | Static IR drop | 3% | 0.12% (VDD, fed at the met5 pins) | r09 |
 | Slew limit (SDC) | 0.5 ns | met (run S had 2 pins over on test_mode, 0.885 ns) | r10 (run T), r09 |
 | Router DRC / antenna | 0 | 0 / 0 | r09, r10 |
-| DRC (kit deck) / LVS | clean | see r09 / pass | r09 |
+| DRC (kit deck) / LVS | clean | clean / pass on run S, not yet run on run T | r09 |
+| Power, workload at 12.5 ns, typical | none | 140.3 mW (SRAMs at their stated power) | r09 |
 | Utilization | 45% | 44.94% | r09, r10 |
 | Core clock, stepping B | 12.0 ns signed off | not run | open |
 
