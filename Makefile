@@ -39,7 +39,7 @@ export SDC_HELPER_DIR := /opt/signoff
 export TECH_LEF       := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
 
 .PHONY: all synth views floorplan place cts grt route final gds place-timing ci-flow early \
-        check-floorplan image route-image defs netlist clean
+        check-floorplan check-floorplan-fault image route-image defs netlist clean
 
 .DEFAULT_GOAL := all
 
@@ -196,6 +196,17 @@ check-floorplan: $(RESULTS_DIR)/3_place.odb
 	$(ORFS) $(ORFS_KEEP) 3_place.odb.def
 	DEF_FILE=$(RESULTS_DIR)/3_place.odb.def CONFIG_FILE=$(PROJECT_DIR)/flow/config.mk \
 	  openroad -no_init -no_splash -exit $(PROJECT_DIR)/flow/check_floorplan.tcl
+
+# The same check on a bad input, a lockup latch taken out of its chain: it must
+# fail, and on that latch.
+check-floorplan-fault: $(RESULTS_DIR)/3_place.odb
+	$(ORFS) $(ORFS_KEEP) 3_place.odb.def
+	status=0; FAULT=lockup DEF_FILE=$(RESULTS_DIR)/3_place.odb.def CONFIG_FILE=$(PROJECT_DIR)/flow/config.mk \
+	  openroad -no_init -no_splash -exit $(PROJECT_DIR)/flow/check_floorplan.tcl \
+	  > $(REPORTS_DIR)/check_floorplan_fault.log 2>&1 || status=$$?; \
+	tail -4 $(REPORTS_DIR)/check_floorplan_fault.log; \
+	test $$status -eq 1 && grep -q "without a lockup latch" $(REPORTS_DIR)/check_floorplan_fault.log \
+	  && echo "check-floorplan-fault: the check failed on the bad input, as it must"
 
 clean:
 	rm -rf $(BUILD_DIR)

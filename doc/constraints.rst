@@ -104,8 +104,9 @@ AXI4-Lite           every ``s_axi_*`` port, ``irq`` (output)
 ==================  ==========================================================
 
 The scan ports take the fraction of the stream interfaces. In ``func`` they
-are timed during layout, where ``scan_en`` is free, and ``scan_out`` is
-timed from the last flop of each chain.
+are timed during layout, where ``scan_en`` is free. ``scan_out`` is the last
+flop of each chain gated with ``test_mode``, so it is constant (low) in
+``func`` and timed from that flop in ``shift``.
 
 Every input is driven by ``sky130_fd_sc_hd__buf_4``, the clock ports
 included, and every output drives 10 fF.

@@ -140,8 +140,13 @@ Inside a chain the flops are grouped by clock, and a lockup latch
 (``sky130_fd_sc_hd__dlxtn_1``, gated by the launching flop's clock) is placed
 where the chain passes from one clock to the other. A chain never ends on a
 flop whose output feeds exactly one other flop, which keeps the first stage of
-every synchronizer off the scan outputs. The order of each chain is written
-to ``scan_chains.rpt`` in the flow's report folder.
+every synchronizer off the scan outputs. The last flop reaches
+``scan_out[i]`` through an AND gate (``scan_out_gate_i``) with ``test_mode``,
+which holds the output low in functional operation, where the datapath flop
+behind it has no reset and would otherwise leave it unknown. ``test_mode`` is
+constant in both modes, so the gate opens no timing path from a port. The
+order of each chain is written to ``scan_chains.rpt`` in the flow's report
+folder.
 
 6. Clock Tree
 =============

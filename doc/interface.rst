@@ -57,7 +57,9 @@ Port                Dir    Width   Clock      Function
 
 The sample format, the markers and the handshake rules of the two streams
 are given in the specification (Lectoure-DFTS DFT-spread precoder, section
-3). ``scan_en`` and ``test_mode`` are low in functional operation.
+3). ``scan_en`` and ``test_mode`` are low in functional operation. Each
+``scan_out`` bit is the last flop of its chain gated with ``test_mode``, so it
+is low whenever ``test_mode`` is low.
 
 2. AXI4-Lite Slave
 ==================

@@ -568,7 +568,9 @@ first global placement, with lengths within 10% of each other. A chain that
 passes between the two clocks does so through a lockup latch, and no chain
 ends on the first stage of a synchronizer. ``scan_en`` and ``test_mode`` are
 held at 1 in shift mode. The scan ports are declared in the RTL with
-``scan_out`` tied low until the chains are stitched.
+``scan_out`` tied low until the chains are stitched. The stitched chain ends
+in an AND gate with ``test_mode``, so that ``scan_out`` stays low, never
+unknown, in functional operation.
 
 9.3 Lanes
 ---------

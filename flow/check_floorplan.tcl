@@ -35,6 +35,37 @@ read_def $::env(DEF_FILE)
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
+
+# FAULT=lockup takes the first lockup latch (by name) out of its chain, as a
+# bad input that the check must fail on.
+if {[info exists ::env(FAULT)] && $::env(FAULT) ne ""} {
+  if {$::env(FAULT) ne "lockup"} {
+    puts "floorplan check: unknown fault $::env(FAULT)"
+    exit 2
+  }
+  set latch ""
+  foreach inst [$block getInsts] {
+    if {[string match "scan_lockup_*" [$inst getName]] &&
+        ($latch eq "" || [$inst getName] < [$latch getName])} {
+      set latch $inst
+    }
+  }
+  if {$latch eq ""} {
+    puts "floorplan check: no lockup latch to take out"
+    exit 2
+  }
+  set latch_name [$latch getName]
+  set d_net [[$latch findITerm D] getNet]
+  set q_net [[$latch findITerm Q] getNet]
+  foreach iterm [$q_net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      $iterm disconnect
+      $iterm connect $d_net
+    }
+  }
+  odb::dbInst_destroy $latch
+  puts "floorplan check: fault inserted, $latch_name taken out of its chain"
+}
 proc um {value} {
   return [expr {double($value) / $::dbu}]
 }
@@ -228,11 +259,16 @@ foreach supply {VDD VSS} {
 # Scan chains
 # ------------------------------------------------------------------------------
 
+# Follows a clock pin back through the clock tree's buffers and inverters and
+# through clock gates to its port. The result is the port name, prefixed with
+# ~ for an odd number of inversions; a net that leads to no port keeps its own
+# name, so that it shows in the messages.
 proc clock_root {net} {
+  set inverted 0
   for {set depth 0} {$depth < 64} {incr depth} {
     foreach bterm [$net getBTerms] {
       if {[$bterm getIoType] eq "INPUT"} {
-        return [$bterm getName]
+        return [expr {$inverted ? "~" : ""}][$bterm getName]
       }
     }
     set next ""
@@ -242,7 +278,10 @@ proc clock_root {net} {
         set master [[$inst getMaster] getName]
         if {[regexp {__s?dl?clkp_} $master]} {
           set next [[$inst findITerm CLK] getNet]
-        } elseif {[regexp {__(clk)?(buf|inv)_} $master]} {
+        } elseif {[regexp {__(clk)?inv(lp)?_|__bufinv_} $master]} {
+          set inverted [expr {!$inverted}]
+          set next [[$inst findITerm A] getNet]
+        } elseif {[regexp {__(clk)?buf_|__bufbuf_|__clkdlybuf|__dlygate|__dlymetal} $master]} {
           set next [[$inst findITerm A] getNet]
         }
       }
@@ -252,7 +291,7 @@ proc clock_root {net} {
     }
     set net $next
   }
-  return [$net getName]
+  return [expr {$inverted ? "~" : ""}][$net getName]
 }
 
 # A buffer or inverter: one signal input, one output, no clock.
@@ -273,7 +312,8 @@ proc single_stage {inst} {
   return [expr {$inputs == 1 && $outputs == 1}]
 }
 
-# Follows a scan net through buffers, inverters and lockup latches to the next
+# Follows a scan net through buffers, inverters, lockup latches and the output
+# gates to the next
 # scan data pin or to a port. Returns the flop, the port name, and the latches
 # passed on the way.
 proc next_in_chain {net} {
@@ -297,6 +337,9 @@ proc next_in_chain {net} {
       set pin    [[$iterm getMTerm] getName]
       if {$pin eq "SCD"} {
         lappend found [list flop $inst]
+      } elseif {[string match "*__and2_*" $master] && $pin eq "A"} {
+        # the gate between a chain's last flop and scan_out, open in test mode
+        lappend pending [[$inst findITerm X] getNet]
       } elseif {[string match "*__dlxtn_*" $master] && $pin eq "D"} {
         incr latches
         lappend pending [[$inst findITerm Q] getNet]
@@ -343,6 +386,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       break
     }
     set root [clock_root [[$item findITerm CLK] getNet]]
+    if {[string trimleft $root ~] ni {clk axi_clk}} {
+      fail "flop [$item getName] is clocked from $root, which reaches no clock port"
+    }
     if {$last ne "" && $root ne $last_root && $latches == 0} {
       fail "chain $chain passes from $last_root to $root without a lockup latch"
     }

@@ -7,6 +7,7 @@ set block [ord::get_db_block]
 
 set chain_count  8
 set lockup_cell  sky130_fd_sc_hd__dlxtn_1
+set gate_cell    sky130_fd_sc_hd__and2_1
 set column_count [expr {$chain_count * 4}]
 
 # ------------------------------------------------------------------------------
@@ -156,6 +157,8 @@ set flops [lsort -integer -index 2 $flops]
 # ------------------------------------------------------------------------------
 
 set lockup_master [$db findMaster $lockup_cell]
+set gate_master   [$db findMaster $gate_cell]
+set test_mode     [port_net test_mode]
 set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
 puts $report [format "%-6s %8s %8s" chain flops lockups]
 
@@ -207,6 +210,17 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set previous $inst
   }
 
+  # The chain's last flop reaches scan_out through an AND gate with test_mode,
+  # so that the output is low, not unknown, in functional operation. Both
+  # modes hold test_mode constant, so the gate adds no path from a port.
+  set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
+  $gate setLocation {*}[$previous getLocation]
+  $gate setPlacementStatus PLACED
+  [$gate findITerm A] connect $net
+  [$gate findITerm B] connect $test_mode
+  set net [odb::dbNet_create $block "scan_out_gate_${chain}_x"]
+  [$gate findITerm X] connect $net
+
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
   set old_net  [$scan_out getNet]
   if {$old_net ne "NULL"} {
@@ -223,5 +237,5 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 close $report
 
-# The lockup latches arrive after the grid, so their supply pins are joined here.
+# The lockup latches and gates arrive after the grid, so their supply pins are joined here.
 global_connect

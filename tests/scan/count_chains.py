@@ -14,6 +14,8 @@ PLAIN_FLOP = re.compile(r"__(e)?df\w*_\d+$")
 BUFFER = re.compile(r"__(buf|clkbuf|bufbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_\d+$")
 INVERTER = re.compile(r"__(inv|bufinv|clkinv|clkinvlp)_\d+$")
 LATCH = re.compile(r"__dlx\w*_\d+$")
+# the gate between a chain's last flop and its scan_out, open while test_mode is 1
+OUTPUT_GATE = re.compile(r"__and2_\d+$")
 
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bBhHdDoO][0-9a-fA-FxXzZ_]+|\d+|\S")
 
@@ -120,7 +122,8 @@ def trace(chain, instances, nets):
 
     def next_stops(net):
         """Scan flop data inputs and scan_out ports reached through buffers,
-        inverters and lockup latches, with the parity of the inverters."""
+        inverters, lockup latches and the output gates, with the parity of
+        the inverters."""
         stops = []
         lockups = 0
         queue = [(nets.find(net), 0)]
@@ -143,6 +146,9 @@ def trace(chain, instances, nets):
                 elif INVERTER.search(master) and pin == "A":
                     if "Y" in pins_of[name]:
                         queue.append((nets.find(pins_of[name]["Y"]), parity ^ 1))
+                elif OUTPUT_GATE.search(master) and pin == "A":
+                    if "X" in pins_of[name]:
+                        queue.append((nets.find(pins_of[name]["X"]), parity))
                 elif LATCH.search(master) and pin == "D":
                     lockups += 1
                     queue.append((nets.find(pins_of[name]["Q"]), parity))
