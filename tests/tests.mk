@@ -63,10 +63,24 @@ final-checks:
 	DEF_FILE=$(FINAL_DIR)/6_final.def CONFIG_FILE=flow/config.mk \
 	  openroad -no_init -no_splash -exit flow/check_floorplan.tcl
 
+# Each own check on a bad input: every one must fail, with its own message.
+# The four-state check loses the reset of out_valid's flop, the scan
+# simulation a scan input in the middle of a chain, and the floorplan check a
+# lockup latch.
+.PHONY: fault-checks
+fault-checks:
+	bash tests/expect_fail.sh build/faults/xcheck.log \
+	  '^xcheck: [0-9]+ cycles checked, [1-9][0-9]* with an unknown control output' \
+	  bash tests/xcheck/run_xcheck.sh --fault
+	bash tests/expect_fail.sh build/faults/scan.log '^scan: FAIL$$' \
+	  bash tests/scan/run_scan.sh --fault --out build/scan/fault $(FINAL_DIR)/6_final.v
+	$(MAKE) --no-print-directory check-floorplan-fault
+
 # the command's verdict decides; the own checks run after it either way
 signoff: gds
 	signoff lock
 	status=0; \
 	signoff run signoff/lectoure_dfts.toml -j 8 || status=1; \
 	$(MAKE) --no-print-directory final-checks || status=1; \
+	$(MAKE) --no-print-directory fault-checks || status=1; \
 	exit $$status

@@ -9,7 +9,7 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
 
 usage() {
-  echo "usage: run_scan.sh [--lengths N0,...,N7] [--out DIR] [NETLIST]" >&2
+  echo "usage: run_scan.sh [--lengths N0,...,N7] [--fault] [--out DIR] [NETLIST]" >&2
   exit 2
 }
 
@@ -21,10 +21,12 @@ fail() {
 
 lengths=
 netlist=
+fault=0
 out=build/scan/run
 while [ $# -gt 0 ]; do
   case $1 in
     --lengths) [ $# -ge 2 ] || usage; lengths=$2; shift 2 ;;
+    --fault)   fault=1; shift ;;
     --out)     [ $# -ge 2 ] || usage; out=$2; shift 2 ;;
     -*)        usage ;;
     *)         [ -z "$netlist" ] || usage; netlist=$1; shift ;;
@@ -89,6 +91,29 @@ done
 # The search runs a quarter past the longest chain, so that a longer chain is
 # still measured.
 limit=$((longest + longest / 4 + 16))
+
+# ----------------------------------------------------------------------------
+# Fault
+# ----------------------------------------------------------------------------
+
+# With --fault, the scan input of the middle scan flop in the netlist's order
+# is tied low in a copy, which breaks one chain while the lengths stay those
+# traced on the intact netlist. The run must then fail.
+if [ "$fault" -eq 1 ]; then
+  faulty=$out/fault.v
+  python3 - "$netlist" "$faulty" << 'PYTHON' || fail "fault not inserted"
+import re
+import sys
+text = open(sys.argv[1]).read()
+pins = list(re.finditer(r"\.SCD\(([^()]*)\)", text))
+if not pins:
+    sys.exit("no SCD pin in the netlist")
+pin = pins[len(pins) // 2]
+open(sys.argv[2], "w").write(text[:pin.start()] + ".SCD(1'b0)" + text[pin.end():])
+print(f"run_scan: fault inserted, SCD pin {len(pins) // 2} of {len(pins)} (net {pin.group(1).strip()}) tied low")
+PYTHON
+  netlist=$faulty
+fi
 
 # ----------------------------------------------------------------------------
 # Build and run
