@@ -26,6 +26,22 @@ name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 lef  = "build/lectoure_dfts/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 # ------------------------------------------------------------------------------
+# Internal-state bench
+# ------------------------------------------------------------------------------
+
+# checks reset values, idle state and enable discipline inside the design,
+# attached by module type, for the mutant and coverage checks
+[[extra_bench]]
+top       = "lectoure_dfts_whitebox_tb"
+files     = ["tb/dfts_tb_pkg.sv", "tb/dfts_tb_source.sv", "tb/dfts_tb_axi.sv",
+             "tests/whitebox/dfts_whitebox_pkg.sv", "tests/whitebox/dfts_whitebox_sram.sv",
+             "tests/whitebox/dfts_whitebox_gate.sv", "tests/whitebox/dfts_whitebox_xbar.sv",
+             "tests/whitebox/dfts_whitebox_agu.sv", "tests/whitebox/dfts_whitebox_twiddle.sv",
+             "tests/whitebox/lectoure_dfts_whitebox_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=stream", "+test=reset_core"]
+
+# ------------------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------------------
 

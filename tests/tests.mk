@@ -34,7 +34,21 @@ bench-test:
 	signoff lock
 	signoff run signoff/lectoure_dfts.toml --only lock,design,bench,mutants,coverage -j 8 --out build/signoff-bench
 
-test: model-test unit-test xcheck bench-test
+test: model-test unit-test xcheck whitebox-test bench-test
+
+# ------------------------------------------------------------------------------
+# Internal-state bench, on the RTL and on the six mutants it stands for
+# ------------------------------------------------------------------------------
+
+WHITEBOX_MUTANTS := 2 12 93 97 106 109
+
+.PHONY: whitebox-test
+whitebox-test:
+	bash tests/whitebox/run_whitebox.sh
+	set -e; for mutant in $(WHITEBOX_MUTANTS); do \
+	  bash tests/expect_fail.sh build/faults/whitebox_$$mutant.log "mutant $$mutant caught" \
+	    bash tests/whitebox/run_whitebox.sh --mutant $$mutant; \
+	done
 
 # ------------------------------------------------------------------------------
 # Four-state reset check and scan shift simulation

@@ -1,0 +1,535 @@
+// ============================================================================
+// lectoure_dfts_whitebox_tb.sv  Internal-state testbench of lectoure_dfts
+// ============================================================================
+
+module lectoure_dfts_whitebox_tb;
+
+  import dfts_tb_pkg::*;
+  import dfts_whitebox_pkg::*;
+
+  localparam int POINTS      = 1200;
+  localparam int QUARTER     = POINTS / 4;
+  localparam int PASSES      = 5;
+  localparam int SETTLE      = 8;
+  localparam int GATE_SETTLE = 4;
+
+  // Selections of each bank by one 1,200-point symbol with every block
+  // allocated: the load and five passes write every word, the passes read
+  // every word and the mapper reads one word of each bank per beat.
+  localparam int BANK_WRITES = QUARTER * (1 + PASSES);
+  localparam int BANK_READS  = QUARTER * PASSES + BEATS;
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  real    period_ns;
+  logic   clk;
+  logic   axi_clk;
+  logic   rst_n;
+  logic   axi_rst_n;
+  longint cycle;
+
+  // axi_clk toggles on every rising edge of clk, so its rising edges fall
+  // on the even-numbered edges of clk.
+  initial begin
+    period_ns = 12.5;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk     = 1'b0;
+    axi_clk = 1'b0;
+    forever begin
+      #(period_ns / 2.0);
+      clk     = 1'b1;
+      axi_clk = !axi_clk;
+      #(period_ns / 2.0);
+      clk     = 1'b0;
+    end
+  end
+
+  initial cycle = 0;
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  // ==========================================================================
+  // Device under test
+  // ==========================================================================
+
+  logic         in_valid;
+  logic         in_ready;
+  logic [63:0]  in_data;
+  logic         in_sos;
+  logic         in_eos;
+  logic         in_sof;
+  logic         out_valid;
+  logic         out_ready;
+  logic [127:0] out_data;
+  logic         out_sos;
+  logic         out_eos;
+  logic         s_axi_awvalid;
+  logic         s_axi_awready;
+  logic [11:0]  s_axi_awaddr;
+  logic         s_axi_wvalid;
+  logic         s_axi_wready;
+  logic [31:0]  s_axi_wdata;
+  logic [3:0]   s_axi_wstrb;
+  logic         s_axi_bvalid;
+  logic         s_axi_bready;
+  logic [1:0]   s_axi_bresp;
+  logic         s_axi_arvalid;
+  logic         s_axi_arready;
+  logic [11:0]  s_axi_araddr;
+  logic         s_axi_rvalid;
+  logic         s_axi_rready;
+  logic [31:0]  s_axi_rdata;
+  logic [1:0]   s_axi_rresp;
+  logic         irq;
+  logic [7:0]   scan_out;
+
+  assign out_ready = 1'b1;
+
+  lectoure_dfts dut (
+    .clk           (clk),
+    .axi_clk       (axi_clk),
+    .rst_n         (rst_n),
+    .axi_rst_n     (axi_rst_n),
+    .in_valid      (in_valid),
+    .in_ready      (in_ready),
+    .in_data       (in_data),
+    .in_sos        (in_sos),
+    .in_eos        (in_eos),
+    .in_sof        (in_sof),
+    .out_valid     (out_valid),
+    .out_ready     (out_ready),
+    .out_data      (out_data),
+    .out_sos       (out_sos),
+    .out_eos       (out_eos),
+    .s_axi_awvalid (s_axi_awvalid),
+    .s_axi_awready (s_axi_awready),
+    .s_axi_awaddr  (s_axi_awaddr),
+    .s_axi_wvalid  (s_axi_wvalid),
+    .s_axi_wready  (s_axi_wready),
+    .s_axi_wdata   (s_axi_wdata),
+    .s_axi_wstrb   (s_axi_wstrb),
+    .s_axi_bvalid  (s_axi_bvalid),
+    .s_axi_bready  (s_axi_bready),
+    .s_axi_bresp   (s_axi_bresp),
+    .s_axi_arvalid (s_axi_arvalid),
+    .s_axi_arready (s_axi_arready),
+    .s_axi_araddr  (s_axi_araddr),
+    .s_axi_rvalid  (s_axi_rvalid),
+    .s_axi_rready  (s_axi_rready),
+    .s_axi_rdata   (s_axi_rdata),
+    .s_axi_rresp   (s_axi_rresp),
+    .irq           (irq),
+    .scan_en       (1'b0),
+    .test_mode     (1'b0),
+    .scan_in       (8'h00),
+    .scan_out      (scan_out)
+  );
+
+  dfts_tb_source source (
+    .clk      (clk),
+    .cycle    (cycle),
+    .in_ready (in_ready),
+    .in_valid (in_valid),
+    .in_data  (in_data),
+    .in_sos   (in_sos),
+    .in_eos   (in_eos),
+    .in_sof   (in_sof)
+  );
+
+  dfts_tb_axi axi (
+    .axi_clk       (axi_clk),
+    .axi_rst_n     (axi_rst_n),
+    .s_axi_awvalid (s_axi_awvalid),
+    .s_axi_awready (s_axi_awready),
+    .s_axi_awaddr  (s_axi_awaddr),
+    .s_axi_wvalid  (s_axi_wvalid),
+    .s_axi_wready  (s_axi_wready),
+    .s_axi_wdata   (s_axi_wdata),
+    .s_axi_wstrb   (s_axi_wstrb),
+    .s_axi_bvalid  (s_axi_bvalid),
+    .s_axi_bready  (s_axi_bready),
+    .s_axi_bresp   (s_axi_bresp),
+    .s_axi_arvalid (s_axi_arvalid),
+    .s_axi_arready (s_axi_arready),
+    .s_axi_araddr  (s_axi_araddr),
+    .s_axi_rvalid  (s_axi_rvalid),
+    .s_axi_rready  (s_axi_rready),
+    .s_axi_rdata   (s_axi_rdata),
+    .s_axi_rresp   (s_axi_rresp)
+  );
+
+  // ==========================================================================
+  // Checkers
+  // ==========================================================================
+
+  // Checkers are bound by module type. The macros and clock gates keep their
+  // instances in a flattened netlist as well, while the unit checkers attach
+  // only where the unit hierarchy exists.
+  bind sky130_sram_2kbyte_1rw1r_32x512_8 dfts_whitebox_sram whitebox (
+    .clk            (clk0),
+    .write_select_n (csb0),
+    .read_select_n  (csb1)
+  );
+
+  bind sky130_sram_1kbyte_1rw1r_32x256_8 dfts_whitebox_sram #(.MAP_RAM(1'b1)) whitebox (
+    .clk            (clk0),
+    .write_select_n (csb0),
+    .read_select_n  (csb1)
+  );
+
+  bind sky130_fd_sc_hd__sdlclkp_1 dfts_whitebox_gate whitebox (
+    .clk         (CLK),
+    .enable      (GATE),
+    .test_enable (SCE)
+  );
+
+  bind dfts_xbar dfts_whitebox_xbar whitebox (
+    .clk          (clk),
+    .map_request  (map_req_valid),
+    .load_request (load_req_en),
+    .read_tags    ({tag_valid[1], tag_valid[2], tag_valid[3]}),
+    .lane_valid   (lane_valid),
+    .lane_mapper  (lane_mapper),
+    .map_valid    (map_rd_valid)
+  );
+
+  bind dfts_agu dfts_whitebox_agu whitebox (
+    .clk         (lectoure_dfts.clk),
+    .running     (running),
+    .addr_valid  (addr_valid),
+    .phase_valid (phase_valid)
+  );
+
+  bind dfts_twiddle dfts_whitebox_twiddle whitebox (
+    .clk      (lectoure_dfts.clk),
+    .in_valid (in_valid),
+    .stage    ({g_lane[0].table_cos, g_lane[0].table_sin, g_lane[0].slope_cos, g_lane[0].slope_sin,
+                g_lane[0].step, g_lane[0].cos_first, g_lane[0].negate_cos, g_lane[0].negate_sin,
+                g_lane[0].phase_zero,
+                g_lane[1].table_cos, g_lane[1].table_sin, g_lane[1].slope_cos, g_lane[1].slope_sin,
+                g_lane[1].step, g_lane[1].cos_first, g_lane[1].negate_cos, g_lane[1].negate_sin,
+                g_lane[1].phase_zero,
+                g_lane[2].table_cos, g_lane[2].table_sin, g_lane[2].slope_cos, g_lane[2].slope_sin,
+                g_lane[2].step, g_lane[2].cos_first, g_lane[2].negate_cos, g_lane[2].negate_sin,
+                g_lane[2].phase_zero,
+                g_lane[3].table_cos, g_lane[3].table_sin, g_lane[3].slope_cos, g_lane[3].slope_sin,
+                g_lane[3].step, g_lane[3].cos_first, g_lane[3].negate_cos, g_lane[3].negate_sin,
+                g_lane[3].phase_zero})
+  );
+
+  // ==========================================================================
+  // Phases of the block
+  // ==========================================================================
+
+  int core_low_edges;
+  int axi_low_edges;
+  int accepted;
+  int emitted;
+  int quiet_cycles;
+  int axi_quiet_cycles;
+  bit after_reset;
+  bit quiet;
+
+  initial begin
+    core_low_edges   = 0;
+    axi_low_edges    = 0;
+    accepted         = 0;
+    emitted          = 0;
+    quiet_cycles     = 0;
+    axi_quiet_cycles = 0;
+    after_reset      = 1'b1;
+  end
+
+  // The internal reset follows its pin within three edges. The block is idle
+  // when every symbol taken has left, nothing is offered and nothing has
+  // moved for a few cycles. Right after a reset it must be idle at once.
+  always @(posedge clk) begin
+    core_low_edges = rst_n ? 0 : core_low_edges + 1;
+    if (!rst_n) begin
+      accepted    = 0;
+      emitted     = 0;
+      after_reset = 1'b1;
+    end
+    if (in_valid && in_ready) begin
+      after_reset = 1'b0;
+      if (in_sos)
+        accepted++;
+    end
+    if (out_valid && out_ready && out_eos)
+      emitted++;
+
+    quiet = rst_n && !in_valid && !(out_valid && out_ready) && accepted == emitted && source.idle();
+    quiet_cycles     = quiet ? quiet_cycles + 1 : 0;
+    axi_quiet_cycles = axi.busy ? 0 : axi_quiet_cycles + 1;
+
+    core_reset = core_low_edges >= 3;
+    if (core_reset)
+      checks_on = 1'b1;
+    state_idle = quiet_cycles >= (after_reset ? 1 : SETTLE);
+    gates_idle = state_idle && quiet_cycles >= GATE_SETTLE;
+    map_quiet  = axi_quiet_cycles >= 2;
+  end
+
+  always @(negedge clk) begin
+    if (checks_on) begin
+      reset_cycles += int'(core_reset);
+      idle_cycles  += int'(state_idle);
+      gate_cycles  += int'(gates_idle);
+    end
+  end
+
+  always @(posedge axi_clk) begin
+    axi_low_edges = axi_rst_n ? 0 : axi_low_edges + 1;
+    axi_reset = axi_low_edges >= 3;
+  end
+
+  // ==========================================================================
+  // Run control
+  // ==========================================================================
+
+  string  test_name;
+  longint watchdog_cycles;
+
+  task automatic check_attached();
+    int units = crossbars + generators + twiddles;
+    if (banks != 8 || map_rams != 1 || gates != 4)
+      report_error($sformatf("checkers at %0d banks, %0d map macros and %0d clock gates, not 8, 1 and 4",
+                             banks, map_rams, gates));
+    if (units == 0)
+      $display("NOTE: no unit hierarchy in the design, so only the macro and clock-gate checks apply");
+    else if (crossbars != 1 || generators != 3 || twiddles != 1)
+      report_error($sformatf("checkers at %0d crossbars, %0d generators and %0d twiddle units, not 1, 3 and 1",
+                             crossbars, generators, twiddles));
+  endtask
+
+  task automatic end_run();
+    $display("Checks applied in %0d cycles of core reset, %0d idle cycles and %0d with the clock gates",
+             reset_cycles, idle_cycles, gate_cycles);
+    if (reset_cycles == 0 || idle_cycles == 0 || gate_cycles == 0)
+      report_error("a group of checks never applied");
+    $display("Run %s ended at cycle %0d with %0d errors", test_name, cycle, error_count);
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  task automatic fatal(string message);
+    report_error(message);
+    end_run();
+    forever @(posedge clk);
+  endtask
+
+  initial begin
+    watchdog_cycles = 200_000;
+    void'($value$plusargs("watchdog_cycles=%d", watchdog_cycles));
+    wait (cycle >= watchdog_cycles);
+    fatal($sformatf("watchdog: run %s still going after %0d cycles", test_name, cycle));
+  end
+
+  always @(posedge clk)
+    if (error_count > 200)
+      fatal("too many errors");
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  // ==========================================================================
+  // Stimulus
+  // ==========================================================================
+
+  int tag;
+  int map_writes_sent;
+
+  initial begin
+    tag             = 0;
+    map_writes_sent = 0;
+  end
+
+  task automatic reg_write(logic [11:0] address, logic [31:0] data);
+    logic [1:0] resp;
+    axi.write(address, data, resp);
+    if (resp !== RESP_OKAY)
+      report_error($sformatf("write of %h to %h answered %b", data, address, resp));
+    if (address >= REG_MAP)
+      map_writes_sent++;
+  endtask
+
+  // Both pins low from the start, then released together
+  task automatic start_up();
+    rst_n     = 1'b0;
+    axi_rst_n = 1'b0;
+    repeat (8) @(posedge axi_clk);
+    #1;
+    rst_n     = 1'b1;
+    axi_rst_n = 1'b1;
+    axi.checking = 1'b1;
+    wait_cycles(16);
+  endtask
+
+  // Core reset pin low for the given number of clk edges
+  task automatic core_reset_pulse(int edges);
+    @(posedge clk);
+    #1;
+    rst_n = 1'b0;
+    source.flush();
+    wait_cycles(edges);
+    #1;
+    rst_n = 1'b1;
+  endtask
+
+  // One cluster over the whole band of page 0, which N_RB 100 fills exactly
+  task automatic program_band();
+    logic [31:0] entry;
+    for (int block = 0; block < BLOCKS; block++) begin
+      entry = MAP_ALLOC;
+      if (block == 0)
+        entry |= MAP_FIRST;
+      if (block == BLOCKS - 1)
+        entry |= MAP_LAST;
+      reg_write(map_reg(0, block), entry);
+    end
+    reg_write(REG_CTRL, 32'h1);
+  endtask
+
+  // Pairs are queued between edges, so that the idle flags never miss them.
+  task automatic send_symbol();
+    logic [63:0] pairs [$];
+    @(negedge clk);
+    for (int n = 0; n < POINTS / 2; n++)
+      pairs.push_back({$urandom, $urandom});
+    tag++;
+    source.push_symbol(pairs, tag);
+  endtask
+
+  // Waits until the given number of symbols has left since the last reset
+  // and the block has been idle for a while.
+  task automatic wait_idle(int symbols, int limit, string label);
+    int waited = 0;
+    @(negedge clk);
+    while (emitted < symbols || quiet_cycles < 2 * SETTLE || !map_quiet) begin
+      @(posedge clk);
+      if (++waited > limit)
+        fatal($sformatf("%s: block not idle after %0d cycles, %0d of %0d symbols out",
+                        label, limit, emitted, symbols));
+    end
+  endtask
+
+  task automatic wait_loaded(int limit, string label);
+    int waited = 0;
+    while (source.pairs_sent(tag) < POINTS / 2) begin
+      @(posedge clk);
+      if (++waited > limit)
+        fatal($sformatf("%s: symbol %0d not loaded after %0d cycles", label, tag, limit));
+    end
+  endtask
+
+  // ==========================================================================
+  // Selection counts
+  // ==========================================================================
+
+  int window_writes [8];
+  int window_reads  [8];
+  int window_map_writes;
+  int window_map_reads;
+  int window_sent;
+
+  function automatic void open_window();
+    foreach (window_writes[bank]) begin
+      window_writes[bank] = bank_writes[bank];
+      window_reads[bank]  = bank_reads[bank];
+    end
+    window_map_writes = map_writes;
+    window_map_reads  = map_reads;
+    window_sent       = map_writes_sent;
+  endfunction
+
+  // Every bank port is selected for whole symbols only, and the symbols
+  // fill exactly four banks each. The map macro is read once per block of a
+  // symbol and written once per map write.
+  function automatic void close_window(int symbols, string label);
+    int writes;
+    int reads;
+    int filled = 0;
+    for (int bank = 0; bank < 8; bank++) begin
+      writes = bank_writes[bank] - window_writes[bank];
+      reads  = bank_reads[bank] - window_reads[bank];
+      if (writes % BANK_WRITES != 0 || reads != writes / BANK_WRITES * BANK_READS)
+        report_error($sformatf("%s: %s took %0d writes and %0d reads, not whole symbols of %0d and %0d",
+                               label, bank_names[bank], writes, reads, BANK_WRITES, BANK_READS));
+      else
+        filled += writes / BANK_WRITES;
+    end
+    if (filled != 4 * symbols)
+      report_error($sformatf("%s: bank selections make %0d bank loads, expected %0d for %0d symbols",
+                             label, filled, 4 * symbols, symbols));
+    if (map_reads - window_map_reads != BLOCKS * symbols)
+      report_error($sformatf("%s: map macro read %0d times, expected %0d", label,
+                             map_reads - window_map_reads, BLOCKS * symbols));
+    if (map_writes - window_map_writes != map_writes_sent - window_sent)
+      report_error($sformatf("%s: map macro written %0d times for %0d map writes", label,
+                             map_writes - window_map_writes, map_writes_sent - window_sent));
+  endfunction
+
+  // ==========================================================================
+  // Runs
+  // ==========================================================================
+
+  // Two symbols with the second loading while the first computes, then one
+  // alone, each drained to an idle block
+  task automatic test_stream();
+    start_up();
+    open_window();
+    program_band();
+    send_symbol();
+    send_symbol();
+    wait_idle(2, 20000, "two symbols");
+    close_window(2, "two symbols");
+
+    open_window();
+    send_symbol();
+    wait_idle(3, 20000, "one symbol");
+    close_window(1, "one symbol");
+  endtask
+
+  // A core reset of minimum length in the first pass of a symbol, then the
+  // first cycles after it, then a symbol from the emptied block
+  task automatic test_reset_core();
+    start_up();
+    open_window();
+    program_band();
+    send_symbol();
+    wait_idle(1, 20000, "before the reset");
+    close_window(1, "before the reset");
+
+    send_symbol();
+    wait_loaded(5000, "reset in pass 1");
+    wait_cycles(60);
+    core_reset_pulse(4);
+    wait_cycles(2 * SETTLE);
+
+    open_window();
+    send_symbol();
+    wait_idle(1, 20000, "after the reset");
+    close_window(1, "after the reset");
+  endtask
+
+  initial begin
+    test_name = "stream";
+    void'($value$plusargs("test=%s", test_name));
+    #1;
+    check_attached();
+    case (test_name)
+      "stream":     test_stream();
+      "reset_core": test_reset_core();
+      default:      fatal($sformatf("unknown test %s", test_name));
+    endcase
+    end_run();
+  end
+
+endmodule

@@ -1,0 +1,209 @@
+#!/usr/bin/env bash
+# ============================================================================
+# run_whitebox.sh  Builds and runs the internal-state testbench
+# ============================================================================
+
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+cd "$root"
+
+usage() {
+  echo "usage: run_whitebox.sh [--mutant N]" >&2
+  exit 2
+}
+
+mutant=
+while [ $# -gt 0 ]; do
+  case $1 in
+    --mutant) [ $# -ge 2 ] || usage; mutant=$2; shift 2 ;;
+    *)        usage ;;
+  esac
+done
+
+fail() {
+  echo "run_whitebox: $*" >&2
+  echo "run_whitebox: FAIL"
+  exit 1
+}
+
+# ----------------------------------------------------------------------------
+# Tools and models
+# ----------------------------------------------------------------------------
+
+[ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT is not set"
+for tool in verilator python3 timeout; do
+  command -v "$tool" > /dev/null || fail "$tool not found"
+done
+
+cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+macros=$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog
+
+out=build/whitebox/rtl
+[ -z "$mutant" ] || out=build/whitebox/mutant_$mutant
+rm -rf "$out"
+mkdir -p "$out/models"
+
+# The macro models print every access unless VERBOSE is 0.
+for name in sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8; do
+  [ -f "$macros/$name.v" ] || fail "missing $macros/$name.v"
+  sed 's/parameter VERBOSE = 1 ;/parameter VERBOSE = 0 ;/' "$macros/$name.v" > "$out/models/$name.v"
+  grep -q 'parameter VERBOSE = 0 ;' "$out/models/$name.v" || fail "cannot quiet the model $name"
+done
+for file in "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v"; do
+  [ -f "$file" ] || fail "missing $file"
+done
+
+# ----------------------------------------------------------------------------
+# Design sources, with one mutant where asked
+# ----------------------------------------------------------------------------
+
+mapfile -t design_files < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+[ "${#design_files[@]}" -gt 0 ] || fail "no design files in design.json"
+
+rtl=rtl
+if [ -n "$mutant" ]; then
+  rtl=$out/rtl
+  cp -r rtl "$rtl"
+  q="'"
+
+  # Each change stands for the sign-off mutant of that number. Where it hits
+  # one instance of a shared module, the module takes a parameter MUTANT
+  # that only that instance sets, so module names stay as they are.
+  case $mutant in
+    2)
+      sed -i -e "s/^module dfts_bank_port ($/module dfts_bank_port #(parameter bit MUTANT = 1${q}b0) (/" \
+             -e "0,/^      ram_wr_en   <= 1${q}b0;$/s//      ram_wr_en   <= MUTANT;/" \
+             "$rtl/dfts_bank_port.sv"
+      sed -i "s/^  dfts_bank_port u_port_a0 ($/  dfts_bank_port #(.MUTANT(1${q}b1)) u_port_a0 (/" "$rtl/lectoure_dfts.sv"
+      expected=("dfts_bank_port.sv:4" "lectoure_dfts.sv:2")
+      ;;
+    12)
+      sed -i -e "s/^module dfts_sram_512x32 ($/module dfts_sram_512x32 #(parameter bit MUTANT = 1${q}b0) (/" \
+             -e 's/^    .csb0   (~wr_en),$/    .csb0   (~(wr_en | MUTANT)),/' \
+             "$rtl/dfts_sram_512x32.sv"
+      sed -i "s/^  dfts_sram_512x32 u_bank_b2 ($/  dfts_sram_512x32 #(.MUTANT(1${q}b1)) u_bank_b2 (/" "$rtl/lectoure_dfts.sv"
+      expected=("dfts_sram_512x32.sv:4" "lectoure_dfts.sv:2")
+      ;;
+    93)
+      # running is 1 whenever the reset is low, so the phase generator
+      # never stops
+      sed -i -e "7s/^($/#(parameter bit MUTANT = 1${q}b0) (/" \
+             -e 's/^    end else if (start) begin$/    end else if (start || MUTANT) begin/' \
+             "$rtl/dfts_agu.sv"
+      sed -i "s/^  dfts_agu u_agu_phase ($/  dfts_agu #(.MUTANT(1${q}b1)) u_agu_phase (/" "$rtl/lectoure_dfts.sv"
+      expected=("dfts_agu.sv:4" "lectoure_dfts.sv:2")
+      ;;
+    97)
+      # the step register of lane 1 loads in every cycle
+      sed -i -e '/^        step       <= folded\[6:0\];$/d' \
+             -e '/^    assign entry  = twiddle_entry(folded\[13:7\]);$/a\
+\
+    always_ff @(posedge clk) begin\
+      if (in_valid || lane == 1) begin\
+        step <= folded[6:0];\
+      end\
+    end' "$rtl/dfts_twiddle.sv"
+      expected=("dfts_twiddle.sv:7")
+      ;;
+    106)
+      # lane_mapper is 1 in every cycle, reset or not
+      sed -i -e "s/^      lane_mapper <= 1${q}b0;$/      lane_mapper <= 1${q}b1;/" \
+             -e "s/^      lane_mapper <= tag_valid\[3\] && read_tag\[3\].mapper;$/      lane_mapper <= 1${q}b1;/" \
+             "$rtl/dfts_xbar.sv"
+      expected=("dfts_xbar.sv:4")
+      ;;
+    109)
+      sed -i "331s/^    end else if (engine_tail != 3${q}d0) begin$/    end else if (1${q}b0) begin/" "$rtl/dfts_ctrl.sv"
+      expected=("dfts_ctrl.sv:2")
+      ;;
+    *)
+      fail "no change is defined for mutant $mutant (2, 12, 93, 97, 106 or 109)"
+      ;;
+  esac
+
+  # Every change must have landed, or the run proves nothing. The counts are
+  # of removed and added lines.
+  for item in "${expected[@]}"; do
+    file=${item%%:*}
+    lines=${item##*:}
+    changed=$(diff "rtl/$file" "$rtl/$file" | grep -c '^[<>]' || true)
+    [ "$changed" -eq "$lines" ] || fail "mutant $mutant: $file has $changed changed lines, expected $lines"
+  done
+  echo "run_whitebox: mutant $mutant applied in $rtl"
+fi
+
+sources=()
+for file in "${design_files[@]}"; do
+  [ -f "$file" ] || fail "missing $file"
+  sources+=("$rtl/${file#rtl/}")
+done
+
+bench=(
+  tb/dfts_tb_pkg.sv
+  tb/dfts_tb_source.sv
+  tb/dfts_tb_axi.sv
+  tests/whitebox/dfts_whitebox_pkg.sv
+  tests/whitebox/dfts_whitebox_sram.sv
+  tests/whitebox/dfts_whitebox_gate.sv
+  tests/whitebox/dfts_whitebox_xbar.sv
+  tests/whitebox/dfts_whitebox_agu.sv
+  tests/whitebox/dfts_whitebox_twiddle.sv
+  tests/whitebox/lectoure_dfts_whitebox_tb.sv
+)
+for file in "${bench[@]}"; do
+  [ -f "$file" ] || fail "missing $file"
+done
+
+# ----------------------------------------------------------------------------
+# Build
+# ----------------------------------------------------------------------------
+
+verilator --binary --timing -j 4 \
+  --timescale 1ns/1ps \
+  -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
+  -DFUNCTIONAL -DUNIT_DELAY= \
+  --x-initial unique --x-assign unique \
+  --top-module lectoure_dfts_whitebox_tb \
+  -Mdir "$out/obj" \
+  "$cells/primitives.v" \
+  "$cells/sky130_fd_sc_hd.v" \
+  "$out"/models/*.v \
+  "${sources[@]}" \
+  "${bench[@]}" \
+  > "$out/build.log" 2>&1 || { tail -30 "$out/build.log"; fail "build failed, see $out/build.log"; }
+
+# ----------------------------------------------------------------------------
+# Runs, each from a start of zeros and from a start of ones
+# ----------------------------------------------------------------------------
+
+# the runs of the bench's sign-off entry
+runs=("+test=stream" "+test=reset_core")
+starts=("+verilator+rand+reset+0" "+verilator+rand+reset+1")
+failed=0
+start_time=$SECONDS
+
+for run in "${runs[@]}"; do
+  for start in "${starts[@]}"; do
+    name="${run#+}_${start##*+}"
+    log=$out/$name.log
+    status=0
+    timeout 120 "$out/obj/Vlectoure_dfts_whitebox_tb" +verilator+seed+1 "$start" $run +period_ns=12.5 \
+      > "$log" 2>&1 || status=$?
+    if [ "$status" -eq 0 ] && grep -qx 'BENCH PASS' "$log" && ! grep -q -e 'BENCH FAIL' -e '%Error' "$log"; then
+      echo "run_whitebox: $name PASS"
+    else
+      failed=1
+      echo "run_whitebox: $name FAIL (exit $status)"
+      grep -e '^ERROR' -e '%Error' -e 'BENCH FAIL' "$log" | head -5 || true
+    fi
+    grep -e '^NOTE' "$log" | head -1 || true
+  done
+done
+
+echo "run_whitebox: simulation took $((SECONDS - start_time)) s"
+if [ "$failed" -ne 0 ]; then
+  echo "run_whitebox: FAIL${mutant:+ (mutant $mutant caught)}"
+  exit 1
+fi
+echo "run_whitebox: PASS${mutant:+ (mutant $mutant not caught)}"
