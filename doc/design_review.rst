@@ -69,8 +69,8 @@ and the test or run that covers it. Bench runs are named by their plusargs
      - serious
      - Met5 holds supply stripes that cross every ring at least twice per
        net. Signals stay on met1 to met4.
-     - sign-off macros, grid and ir checks (passed in runs r09 and r10,
-       ir in r09)
+     - sign-off macros, grid and ir checks (passed in runs r09, r10 and
+       r11, ir in r09 and r11)
    * - 7
      - Register stages for the 2.4 mm input path and the 1.55 mm mapper path
        and the radix-3 and radix-5 tails leave 1 cycle of the 1,560-cycle
@@ -92,7 +92,7 @@ and the test or run that covers it. Bench runs are named by their plusargs
      - minor
      - A large buffer at each pin, an SDC limit, and the pins listed under
        ``[[timing.macro_pin]]`` with that reason.
-     - sign-off electrical check (passed in run r10)
+     - sign-off electrical check (passed in runs r10 and r11)
    * - 10
      - A full-scale radix-4 output rotated by 45 degrees reaches -46,340 and
        overflows 16 bits.

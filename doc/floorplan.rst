@@ -324,50 +324,49 @@ draws the routed layout without its supply nets.
 8. Results
 ==========
 
-The results of the current run are listed below. Setup is at the slow
-corner (ss, 1.60 V, 100 C) and hold at the fast corner (ff, 1.95 V, -40 C),
-in functional mode. Placement timing is with ideal clocks and placement
-parasitics, and the final figures are from the sign-off extraction. Paths
-through the SRAMs rest on their typical view, so their slacks are
-estimates.
+The results of run U (runs r11), the layout of the committed flow, are
+listed below. Setup is at the slow corner (ss, 1.60 V, 100 C) and hold at
+the fast corner (ff, 1.95 V, -40 C), in functional mode. Placement timing is
+with ideal clocks and placement parasitics (``make place-timing``), and the
+final figures are from the sign-off extraction. Paths through the SRAMs rest
+on their typical view, so their slacks are estimates.
 
 =========================================  ==========================
 Figure                                     Value
 =========================================  ==========================
 Cells after synthesis                      70,070 (9,974 registers)
 Area after synthesis, with macros          3,135,525 um2
-Utilization after detailed placement       44.81%
-Worst setup slack after placement          -0.227 ns (TNS -0.281 ns)
-Shortest ``clk`` period after placement    12.73 ns
+Utilization after detailed placement       44.79%
+Worst setup slack after placement          +0.069 ns
 Chain lengths                              1,246 to 1,247 flops
-Lockup latches                             3 (chains 4, 5 and 7)
-Clock buffers and inverters                1,198, with 8 in the line
-Worst setup and hold after the tree        +0.145 ns, +0.150 ns
+Lockup latches                             2 (chains 4 and 6)
+Clock buffers and inverters                1,330
 Global-route overflow                      0
-Worst setup after global routing           -0.022 ns (one endpoint)
+Worst setup after global routing           +0.057 ns
 Router violations                          0
-Final worst setup slack, slow corner       +0.043 ns
-Final worst hold slack, fast corner        +0.128 ns
-Final utilization                          44.94%
-Clock-pin slew at the typical corner       103 ps
-Port skew from the mean arrival            0.161 ns
+Final worst setup slack, slow corner       +0.156 ns
+Final worst hold slack, fast corner        +0.112 ns
+Final utilization                          44.93%
+Clock-pin slew at the typical corner       90 ps
+Port skew from the mean arrival            0.160 ns (clk), 0.048 ns (axi_clk)
 Slew, capacitance and fanout violations    0
-``make gds`` from a clean checkout         6 min 17 s (8 threads)
+``make gds`` from the synthesized netlist  3 min 56 s (8 threads)
 =========================================  ==========================
 
-On this layout the sign-off checks of placement, macros, grid, routing,
-antennas, corners, parasitics, slack, clocks and electrical limits passed.
-Power, IR drop, DRC, LVS and the logic checks were not run on it.
+The whole sign-off run r11 passed on this layout. ``make check-floorplan``
+holds the detailed placement to these targets: utilization of 45% within 2
+points, the 3.5:1 outline, macro orientations and edges, no cell inside a
+macro halo, the pin sides, met1 to met4 for signals with met5 stripes on
+both supplies, and eight complete chains whose lengths differ by at most
+10%, with a lockup latch wherever a chain changes clock. It reads each
+flop's clock by tracing its clock pin through the tree to the port, so the
+same check runs on the final DEF (``make final-checks``).
 
-``make check-floorplan`` holds the detailed placement to these targets:
-utilization of 45% within 2 points, the 3.5:1 outline, macro orientations
-and edges, no cell inside a macro halo, the pin sides, met1 to met4 for
-signals with met5 stripes on both supplies, and eight complete chains whose
-lengths differ by at most 10%.
-
-The worst path at every stage runs from ``in_sof`` on the west edge to
-``u_input.pairs_left``, which the placer keeps near the register file about
-3.4 mm away. It has 1.7 ns of wire and 4.6 ns of logic after the 5.0 ns of
-the input budget, and moves by up to 0.25 ns between placements that differ
-only slightly. Holding the input unit in the west zone made it worse, since
-the unit also reads the page size and gains from the register file.
+In run T the worst path at every stage ran from ``in_sof`` on the west edge
+to ``u_input.pairs_left``, which the placer keeps near the register file
+about 3.4 mm away. It has 1.7 ns of wire and 4.6 ns of logic after the
+5.0 ns of the input budget, and moves by up to 0.25 ns between placements
+that differ only slightly. Holding the input unit in the west zone made it
+worse, since the unit also reads the page size and gains from the register
+file. In run U the worst path after extraction runs from the crossbar's lane
+data to the butterfly's pair sums.

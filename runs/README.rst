@@ -29,20 +29,23 @@ r07    flow      routed, H2           +0.052    0.00      +0.121      0         
 r08    flow      routed, S            --        --        --          0          0      44.94% util.
 r09    1a7ed20   whole sign-off, S    +0.108    0.00      +0.113      0          0      44.93% util.
 r10    f7e3772   routed, T, checks    +0.043    0.00      +0.128      0          0      44.94% util.
+r11    9713b71   whole sign-off, U    +0.156    0.00      +0.112      0          0      44.93% util.
 =====  ========  ===================  ========  ========  ==========  =========  =====  ===============
 
 Runs r03 to r08 were made while the clock-tree, routing and repair hooks
-were written. Their flow state is the one described in each record, and
-the committed flow is that of run T in r08. Run r10 is run T with the
-layout and timing checks of sign-off (placement, macros, grid, routing,
-antennas, corners, parasitics, slack, clocks and electrical limits), all of
-which passed; its record is r08. Setup and hold of r07 and r09
-are sign-off's own figures after extraction. The DRC column is the router's
+were written. Their flow state is the one described in each record. Run r10
+is run T with the layout and timing checks of sign-off (placement, macros,
+grid, routing, antennas, corners, parasitics, slack, clocks and electrical
+limits), all of which passed; its record is r08. Run U (r11) is T with the
+scan outputs gated by ``test_mode``, and is the committed flow's layout.
+Setup and hold of r07, r09 and r11 are sign-off's own figures after
+extraction. The DRC column is the router's
 count of violations.
 
 2. Records
 ==========
 
-Each run has a record ``rNN_*.rst`` in this folder. The first whole
-sign-off run's figures are kept in ``signoff.csv``, written by the sign-off
-command with ``--record`` in run r09.
+Each run has a record ``rNN_*.rst`` in this folder. The figures of the
+latest whole sign-off run (r11, run U, SIGNOFF PASS) are kept in
+``signoff.csv``, written by the sign-off command with ``--record``.
+``layout.png`` is the routed layout of run U.

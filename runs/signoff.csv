@@ -1,16 +1,16 @@
 name,figure,value
 lectoure_dfts,bench_latency_cycles,1532
 lectoure_dfts,bench_symbol_cycles,1828
-lectoure_dfts,cell_area_um2,949977
+lectoure_dfts,cell_area_um2,949807
 lectoure_dfts,core_area_um2,7.79775e+06
 lectoure_dfts,die_area_um2,8.26611e+06
 lectoure_dfts,excepted_endpoints,8
 lectoure_dfts,exceptions,8
-lectoure_dfts,hold_slack_ns,0.112793
+lectoure_dfts,hold_slack_ns,0.112217
 lectoure_dfts,max_delays_ns,37.5
 lectoure_dfts,period_ns,12.5
-lectoure_dfts,power_mw,140.299
-lectoure_dfts,setup_slack_ns,0.108463
+lectoure_dfts,power_mw,140.878
+lectoure_dfts,setup_slack_ns,0.156211
 lectoure_dfts,synth_cells,70061
-lectoure_dfts,timed_endpoints,41110
-lectoure_dfts,wire_length_um,5.62664e+06
+lectoure_dfts,timed_endpoints,41102
+lectoure_dfts,wire_length_um,5.7331e+06

@@ -11,35 +11,34 @@ interrupt, targeted at 80 MHz (base revision) and 83.33 MHz (stepping B).
 
 ![Placed layout](runs/layout.png)
 
-The picture is the routed layout of run r10 (commit f7e3772, see [runs/README.rst](runs/README.rst)): set A along the north edge, set B along the south edge, the engine in the channel between them, the map RAM in the south-east.
+The picture is the routed layout of run U (commit 9713b71, see [runs/README.rst](runs/README.rst)): set A along the north edge, set B along the south edge, the engine in the channel between them, the map RAM in the south-east.
 
 ## Targets and results
 
-The table gives each target against the measured result, with the run and
-commit that produced it. Run r09 (commit 1a7ed20) is the first whole sign-off run, made on the
-layout of an intermediate flow state (run S in `runs/r08_test_mode_slew.rst`);
-the committed flow's layout (run T) has had the own checks but not yet a
-whole run.
+The table gives each target against the measured result, with the run that
+produced it. Run r11 is a whole sign-off run, in both modes at every corner,
+on the layout that `make gds` builds at commit 9713b71 (run U). It ended in
+SIGNOFF PASS.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Latency of a 1,200-point symbol | 1,560 cycles | 1,532 cycles, on RTL and both netlists | bench `test=workload`, r09 |
-| Symbol interval, never-idle source | 5,700 cycles | 1,828 cycles | bench `test=saturation`, r09 |
-| Bit-exact output, all 34 sizes | model | pass | bench `test=sizes`, r09 |
-| Mutants caught (all / control) | 85% / 70% | 93% / 80% | r09 |
-| Coverage (lines / branches) | 90% / 90% | 99.85% / 99.47% | r09 |
-| Synthesized cells | 114,000 (1.5 x 76,000) | 70,070 | synthesis r01 |
-| Setup, func, ss 100 C, 12.5 ns | slack >= 0 | +0.043 ns | r10 (run T) |
-| Hold, ff -40 C | slack >= 0 | +0.128 ns | r10 (run T) |
-| Setup, shift, 40 ns | slack >= 0 | +14.9 ns | r07 |
-| Clock-pin slew at typical | 150 ps | 103 ps | r10 (run T) |
-| Port register skew | 0.5 ns | 0.161 ns | r10 (run T) |
-| Static IR drop | 3% | 0.12% (VDD, fed at the met5 pins) | r09 |
-| Slew limit (SDC) | 0.5 ns | met (run S had 2 pins over on test_mode, 0.885 ns) | r10 (run T), r09 |
-| Router DRC / antenna | 0 | 0 / 0 | r09, r10 |
-| DRC (kit deck) / LVS | clean | clean / pass on run S, not yet run on run T | r09 |
-| Power, workload at 12.5 ns, typical | none | 140.3 mW (SRAMs at their stated power) | r09 |
-| Utilization | 45% | 44.94% | r09, r10 |
+| Latency of a 1,200-point symbol | 1,560 cycles | 1,532 cycles, on RTL and both netlists | bench `test=workload`, gate-level runs, r11 |
+| Symbol interval, never-idle source | 5,700 cycles | 1,828 cycles | bench `test=saturation`, r11 |
+| Bit-exact output, all 34 sizes | model | pass | bench `test=sizes`, r11 |
+| Mutants caught (all / control) | 85% / 70% | 93% / 80% by the testbench; 100% / 85% with the internal-state bench | r11 |
+| Coverage (lines / branches) | 90% / 90% | 99.85% / 99.47% | r11 |
+| Synthesized cells | 114,000 (1.5 x 76,000) | 70,061 | r11 |
+| Setup, func, ss 100 C, 12.5 ns | slack >= 0 | +0.156 ns | r11 |
+| Hold, ff -40 C | slack >= 0 | +0.112 ns | r11 |
+| Setup, shift, 40 ns | slack >= 0 | +15.21 ns | r11 |
+| Clock-pin slew at typical | 150 ps | 90 ps | r11 |
+| Port register skew (clk / axi_clk) | 0.5 / 0.75 ns | 0.160 / 0.048 ns | r11 |
+| Static IR drop (VDD / VSS) | 3% | 0.12% / 0.10%, fed at the met5 pins | r11 |
+| Slew limit (SDC) | 0.5 ns | met, worst 0.114 ns at an SRAM address pin | r11 |
+| Router DRC / antenna | 0 | 0 / 0 | r11 |
+| DRC (kit deck) / LVS | clean | clean / pass | r11 |
+| Power, workload at 12.5 ns, typical | none | 140.9 mW (SRAMs at their stated power) | r11 |
+| Utilization | 45% | 44.93% | r11 |
 | Core clock, stepping B | 12.0 ns signed off | not run | open |
 
 ## Status
@@ -48,16 +47,17 @@ Closed: the specification, the reference model and its schedule proof, the
 full RTL (frozen at commit 2d53cef), the testbench with both throughput
 figures, mutants and coverage, the constraints of both modes, the flow from
 synthesis to GDS with a designed clock tree, scan chains and met5 supply
-stripes, and a first whole sign-off run.
+stripes, and sign-off of the base revision at 12.5 ns: the whole run r11
+passed every check, and the project's own checks (four-state reset check and
+scan shift simulation on the final netlist, floorplan and scan targets on
+the final DEF) pass and were each seen to fail on a bad input.
+`signoff/pending` is empty.
 
-Open: the design is not signed off. The whole run r09 was made on an
-intermediate layout, where the slew of the test_mode net was over its limit.
-The committed flow's layout (run T) passes the layout and timing checks
-(r10) but needs a whole run, with the decks and the record, and two own
-checks fail on the final netlist and DEF (unknown scan outputs after reset, and the floorplan
-check's reading of clock domains behind the tree). Each item stands in
-`signoff/pending` with its figure. Stepping B (12.0 ns by ECO rounds) has
-not been started.
+Open: stepping B (12.0 ns by ECO rounds on the routed database) has not been
+started. DRC density was not checked by the sign-off deck, and the SRAMs are
+black boxes to DRC and LVS. Equivalence of the final netlist with the RTL
+rests partly on random simulation (1,106 of 30,827 compare points); the
+final netlist is proved equal to the synthesized one.
 
 ## Building and testing
 
@@ -66,15 +66,19 @@ The test command is
     make test
 
 which checks the generated tables and test cases, runs the schedule proof and
-the model's tests, the unit benches, and the testbench through the sign-off
-command (`signoff run signoff/lectoure_dfts.toml --only lock,design,bench,mutants,coverage`).
+the model's tests, the unit benches, the four-state reset check on the RTL,
+the internal-state bench (`tests/whitebox`) on the RTL and on the six mutant
+changes that it must catch, and the testbenches through the sign-off command
+(`signoff run signoff/lectoure_dfts.toml --only lock,design,bench,mutants,coverage`).
 Other targets: `make synth`, `make place`, `make ci-flow` (synthesis to global
 placement with its checks), `make equiv`, `make early`,
-`make check-floorplan`, `make gds` (the whole flow to the merged GDS, about
-six minutes on eight threads), and `make signoff`, which builds the GDS, runs
-the sign-off command whole and then the project's own checks on the final
-netlist and DEF (four-state reset check, scan shift simulation, floorplan and
-scan targets).
+`make check-floorplan` (with `make check-floorplan-fault`, its run on a
+bad input), `make gds` (the whole flow to the merged GDS, about
+five minutes on eight threads after synthesis), and `make signoff`, which
+builds the GDS, runs the sign-off command whole (about 85 minutes) and then
+the project's own checks on the final netlist and DEF (four-state reset
+check, scan shift simulation, floorplan and scan targets) and their runs on
+bad inputs (`make fault-checks`).
 
 The project needs the installed sign-off command `signoff`, the sky130A PDK
 with the sky130 SRAM macros in `$PDK_ROOT`, OpenROAD-flow-scripts in
