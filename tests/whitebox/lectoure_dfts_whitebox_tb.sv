@@ -298,7 +298,11 @@ module lectoure_dfts_whitebox_tb;
     if (banks != 8 || map_rams != 1 || gates != 4)
       report_error($sformatf("checkers at %0d banks, %0d map macros and %0d clock gates, not 8, 1 and 4",
                              banks, map_rams, gates));
-    if (units == 0)
+    // The simulator drops a bind to a missing module without a word, so the
+    // RTL runs of make whitebox-test ask for the unit checkers by plusarg.
+    if (units == 0 && $test$plusargs("require_units"))
+      report_error("no unit checker attached, though +require_units was given");
+    else if (units == 0)
       $display("NOTE: no unit hierarchy in the design, so only the macro and clock-gate checks apply");
     else if (crossbars != 1 || generators != 3 || twiddles != 1)
       report_error($sformatf("checkers at %0d crossbars, %0d generators and %0d twiddle units, not 1, 3 and 1",

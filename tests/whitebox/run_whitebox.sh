@@ -188,7 +188,7 @@ for run in "${runs[@]}"; do
     name="${run#+}_${start##*+}"
     log=$out/$name.log
     status=0
-    timeout 120 "$out/obj/Vlectoure_dfts_whitebox_tb" +verilator+seed+1 "$start" $run +period_ns=12.5 \
+    timeout 120 "$out/obj/Vlectoure_dfts_whitebox_tb" +verilator+seed+1 "$start" $run +period_ns=12.5 +require_units \
       > "$log" 2>&1 || status=$?
     if [ "$status" -eq 0 ] && grep -qx 'BENCH PASS' "$log" && ! grep -q -e 'BENCH FAIL' -e '%Error' "$log"; then
       echo "run_whitebox: $name PASS"
