@@ -59,6 +59,10 @@ SIM_EXE := $(shell command -v poppy)
 # four-state simulation of the reset check; the scripts append -f FILE
 export SIM_FOURSTATE = $(SIM_EXE) sim --threads 2 --build-threads 2
 
+# compiled two-state simulation with Verilator's options, for the unit
+# benches, the internal-state bench and the scan shift simulation
+export SIM_TWOSTATE = $(SIM_EXE) verilate
+
 # ------------------------------------------------------------------------------
 # Tool versions
 # ------------------------------------------------------------------------------
