@@ -33,7 +33,10 @@ while [ $# -gt 0 ]; do
   esac
 done
 
-for tool in verilator python3 timeout; do
+# The compiled simulator is given by the tool setup and takes Verilator's
+# options.
+[ -n "${SIM_TWOSTATE:-}" ] || fail "SIM_TWOSTATE is not set (compiled simulator command, see tools/)"
+for tool in python3 timeout; do
   command -v "$tool" > /dev/null || fail "$tool not found"
 done
 [ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT is not set"
@@ -122,7 +125,7 @@ fi
 # The netlist is large and the run is short, so the model is compiled in
 # small files without optimisation.
 rm -rf "$out/obj"
-timeout 3600 verilator --binary --timing -j 2 \
+timeout 3600 $SIM_TWOSTATE --binary --timing -j 2 \
   --output-groups 0 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
   -Wno-fatal -Wno-lint -Wno-style \
   -DFUNCTIONAL -DUNIT_DELAY= \

@@ -9,7 +9,13 @@ out=$root/build/arith
 jobs=${ARITH_JOBS:-4}
 seed=${ARITH_SEED:-1}
 
-for tool in verilator python3 timeout; do
+# The compiled simulator is given by the tool setup and takes Verilator's
+# options.
+if [ -z "${SIM_TWOSTATE:-}" ]; then
+  echo "FAIL arith: SIM_TWOSTATE is not set (compiled simulator command, see tools/)"
+  exit 1
+fi
+for tool in python3 timeout; do
   if ! command -v "$tool" > /dev/null; then
     echo "FAIL arith: $tool not found"
     exit 1
@@ -39,7 +45,7 @@ run_bench() {
   local log=$out/$name.log
 
   rm -rf "$objects"
-  if ! timeout 1200 verilator --binary --timing --assert -j "$jobs" --top-module "$top" \
+  if ! timeout 1200 $SIM_TWOSTATE --binary --timing --assert -j "$jobs" --top-module "$top" \
        -Mdir "$objects" "${rtl[@]}" "$root/tests/unit/$top.sv" > "$out/$name.build.log" 2>&1; then
     echo "FAIL $name: build failed, see $out/$name.build.log"
     failed=$((failed + 1))

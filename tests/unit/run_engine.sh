@@ -11,14 +11,16 @@ build=build/engine
 cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 srams=$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog
 
-command -v verilator >/dev/null
+# The compiled simulator is given by the tool setup and takes Verilator's
+# options.
+[ -n "${SIM_TWOSTATE:-}" ] || { echo "run_engine: SIM_TWOSTATE is not set (compiled simulator command, see tools/)"; exit 1; }
 mkdir -p "$build"
 
 # Vectors
 python3 tests/unit/gen_engine_vectors.py "$build"
 
 # Build
-verilator --binary --timing -j 4 \
+$SIM_TWOSTATE --binary --timing -j 4 \
   --timescale 1ns/1ps \
   -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD \
   -DFUNCTIONAL -DUNIT_DELAY= \

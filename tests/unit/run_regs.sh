@@ -14,7 +14,9 @@ macros=$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog
 out=build/regs
 seeds=${REGS_SEEDS:-"1 2 3 4 5 6 7 8"}
 
-command -v verilator > /dev/null || { echo "run_regs: verilator not found"; exit 1; }
+# The compiled simulator is given by the tool setup and takes Verilator's
+# options.
+[ -n "${SIM_TWOSTATE:-}" ] || { echo "run_regs: SIM_TWOSTATE is not set (compiled simulator command, see tools/)"; exit 1; }
 for file in "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" \
             "$macros/sky130_sram_1kbyte_1rw1r_32x256_8.v"; do
   [ -f "$file" ] || { echo "run_regs: missing $file"; exit 1; }
@@ -26,7 +28,7 @@ done
 
 mkdir -p "$out"
 
-verilator --binary --timing --assert -j 2 \
+$SIM_TWOSTATE --binary --timing --assert -j 2 \
   -Wno-fatal -Wno-lint -Wno-style \
   -DFUNCTIONAL -DUNIT_DELAY= \
   --timescale 1ns/1ps --output-split-cfuncs 0 \

@@ -8,7 +8,13 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 out=${1:-$root/build/stream}
 threads=${THREADS:-2}
 
-for tool in verilator python3 timeout; do
+# The compiled simulator is given by the tool setup and takes Verilator's
+# options.
+if [ -z "${SIM_TWOSTATE:-}" ]; then
+  echo "run_stream: SIM_TWOSTATE is not set (compiled simulator command, see tools/)" >&2
+  exit 1
+fi
+for tool in python3 timeout; do
   if ! command -v "$tool" > /dev/null; then
     echo "run_stream: $tool not found" >&2
     exit 1
@@ -47,7 +53,7 @@ for bench in input mapper; do
   rm -rf "$build"
 
   # build
-  if ! verilator --binary --timing --assert -j "$threads" -Wno-fatal -Wno-lint -Wno-style \
+  if ! $SIM_TWOSTATE --binary --timing --assert -j "$threads" -Wno-fatal -Wno-lint -Wno-style \
        -DFUNCTIONAL -DUNIT_DELAY= --top-module "${bench}_tb" --Mdir "$build" \
        "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" "${packages[@]}" \
        ${units[$bench]} "tests/unit/${bench}_tb.sv" > "$build.log" 2>&1; then

@@ -32,7 +32,10 @@ fail() {
 # ----------------------------------------------------------------------------
 
 [ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT is not set"
-for tool in verilator python3 timeout; do
+# The compiled simulator is given by the tool setup and takes Verilator's
+# options.
+[ -n "${SIM_TWOSTATE:-}" ] || fail "SIM_TWOSTATE is not set (compiled simulator command, see tools/)"
+for tool in python3 timeout; do
   command -v "$tool" > /dev/null || fail "$tool not found"
 done
 
@@ -159,7 +162,7 @@ done
 # Build
 # ----------------------------------------------------------------------------
 
-verilator --binary --timing -j 4 \
+$SIM_TWOSTATE --binary --timing -j 4 \
   --timescale 1ns/1ps \
   -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
   -DFUNCTIONAL -DUNIT_DELAY= \
