@@ -31,24 +31,29 @@ comma := ,
 space := $(subst ,, )
 EQUIV_LIBS = $(subst $(space),$(comma) ,$(foreach lib,$(SYNTH_LIBS),'$(lib)'))
 
-# Proves the placed netlist $(1) of the CI flow equal to the RTL. The scan outputs come off
-# both sides, since the RTL ties them low. The checker refuses inputs in its
-# working folder and paths through links, so the inputs go one folder below.
+# Proves the netlist of database $(1) equal to the RTL, in folder $(2). The
+# scan outputs come off both sides, since the RTL ties them low. The checker
+# refuses inputs in its working folder and paths through links, so the inputs
+# go one folder below.
 define EQUIV_RUN
-	rm -rf $(EQUIV_DIR)
-	mkdir -p $(EQUIV_DIR)/in
+	rm -rf $(2)
+	mkdir -p $(2)/in
 	$(SYNTH_EXE) ref --top $(DESIGN) $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) \
-	  --remove-port scan_out -o $(EQUIV_DIR)/in/reference.v \
-	  --findings $(EQUIV_DIR)/in/findings.txt $(RTL_FILES)
-	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
-	ODB_FILE=$(1) NETLIST_FILE=$(EQUIV_DIR)/in/netlist.v $(PNR_CMD) $(PROJECT_DIR)/flow/eq_netlist.tcl
-	sed "s|@LIBERTY@|$(EQUIV_LIBS)|" $(PROJECT_DIR)/tools/eqcheck.yaml > $(EQUIV_DIR)/job.yaml
-	cd $(EQUIV_DIR) && $(EQUIV_EXE) --config job.yaml
+	  --remove-port scan_out -o $(2)/in/reference.v \
+	  --findings $(2)/in/findings.txt $(RTL_FILES)
+	cp -r $(SYNTH_DIR)/stages $(2)/in/stages
+	ODB_FILE=$(1) NETLIST_FILE=$(2)/in/netlist.v $(PNR_CMD) $(PROJECT_DIR)/flow/eq_netlist.tcl
+	sed "s|@LIBERTY@|$(EQUIV_LIBS)|" $(PROJECT_DIR)/tools/eqcheck.yaml > $(2)/job.yaml
+	cd $(2) && $(EQUIV_EXE) --config job.yaml
 endef
 
-.PHONY: equiv
+# the placed netlist of the CI flow, and the final netlist
+.PHONY: equiv equiv-final
 equiv: $(RESULTS_DIR)/3_3_place_gp.odb
-	$(call EQUIV_RUN,$<)
+	$(call EQUIV_RUN,$<,$(EQUIV_DIR))
+
+equiv-final: $(RESULTS_DIR)/6_final.def
+	$(call EQUIV_RUN,$(RESULTS_DIR)/6_final.odb,$(EQUIV_DIR)-final)
 
 # ------------------------------------------------------------------------------
 # Simulation
