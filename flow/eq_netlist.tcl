@@ -13,4 +13,20 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-write_verilog -remove_cells {sky130_fd_sc_hd__tapvpwrvgnd_1} $::env(NETLIST_FILE)
+# Taps, fill and decap cells have supply pins only.
+set supply_only {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    set signals 0
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] ni {POWER GROUND}} {
+        incr signals
+      }
+    }
+    if {$signals == 0} {
+      lappend supply_only [$master getName]
+    }
+  }
+}
+
+write_verilog -remove_cells $supply_only $::env(NETLIST_FILE)

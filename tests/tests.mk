@@ -96,5 +96,6 @@ signoff: gds
 	status=0; \
 	signoff run signoff/lectoure_dfts.toml -j 8 || status=1; \
 	$(MAKE) --no-print-directory final-checks || status=1; \
+	$(MAKE) --no-print-directory equiv-final || status=1; \
 	$(MAKE) --no-print-directory fault-checks || status=1; \
 	exit $$status
