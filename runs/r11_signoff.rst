@@ -111,6 +111,9 @@ DRC density was not checked, and the SRAMs are black boxes to DRC and LVS.
 IR drop was fed over the 15 met5 pin shapes of each supply, the block's
 feed points, so it shows the block's own share only. The power figure rests
 on the SRAMs' stated power and a zero-delay activity run. Equivalence of the
-final netlist with the RTL left 1,106 of 30,827 compare points on 20,000
-random cycles; the final netlist was proved equal to the synthesized one.
+final netlist with the RTL in the sign-off command left 1,106 of 30,827
+compare points on 20,000 random cycles; it proved the final netlist equal to
+the synthesized one. The project's equivalence job then proved U's final
+netlist equal to the RTL (``make equiv-final``, 33 s, ``scan_en`` held at 0,
+scan outputs removed).
 Stepping B (12.0 ns) was not run.

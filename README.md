@@ -55,9 +55,10 @@ the final DEF) pass and were each seen to fail on a bad input.
 
 Open: stepping B (12.0 ns by ECO rounds on the routed database) has not been
 started. DRC density was not checked by the sign-off deck, and the SRAMs are
-black boxes to DRC and LVS. Equivalence of the final netlist with the RTL
-rests partly on random simulation (1,106 of 30,827 compare points); the
-final netlist is proved equal to the synthesized one.
+black boxes to DRC and LVS. The sign-off command's comparison of the
+netlists with the RTL rests partly on random simulation (1,106 of 30,827
+compare points); the project's own equivalence job (`make equiv-final`)
+proves the final netlist of run U equal to the RTL, with `scan_en` held at 0.
 
 ## Building and testing
 
@@ -77,8 +78,9 @@ bad input), `make gds` (the whole flow to the merged GDS, about
 five minutes on eight threads after synthesis), and `make signoff`, which
 builds the GDS, runs the sign-off command whole (about 85 minutes) and then
 the project's own checks on the final netlist and DEF (four-state reset
-check, scan shift simulation, floorplan and scan targets) and their runs on
-bad inputs (`make fault-checks`).
+check, scan shift simulation, floorplan and scan targets), the equivalence
+of the final netlist with the RTL (`make equiv-final`), and the own checks'
+runs on bad inputs (`make fault-checks`).
 
 The project needs the installed sign-off command `signoff`, the sky130A PDK
 with the sky130 SRAM macros in `$PDK_ROOT`, OpenROAD-flow-scripts in
