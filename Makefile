@@ -38,7 +38,7 @@ export SYNTH_THREADS  := $(NUM_CORES)
 export SDC_HELPER_DIR := /opt/signoff
 export TECH_LEF       := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
 
-.PHONY: all synth views floorplan place cts grt route final gds place-timing ci-flow early \
+.PHONY: all synth views floorplan place cts grt route final gds place-timing final-timing ci-flow early \
         check-floorplan check-floorplan-fault image route-image defs netlist clean
 
 .DEFAULT_GOAL := all
@@ -191,6 +191,15 @@ early: $(RESULTS_DIR)/3_3_place_gp.odb
 place-timing: $(RESULTS_DIR)/3_place.odb
 	ODB_FILE=$< SLOW_LIB_FILES="$(SLOW_LIBS)" $(PNR_CMD) $(PROJECT_DIR)/flow/place_timing.tcl \
 	  | tee $(REPORTS_DIR)/place_timing.rpt
+
+# Setup of the final database at the slow corner with the sign-off command's
+# extraction, at CORE_PERIOD (default 12.5 ns)
+SIGNOFF_SPEF ?= $(PROJECT_DIR)/build/signoff/$(DESIGN)/parasitics/ss_100C_1v60.spef
+
+final-timing: $(RESULTS_DIR)/6_final.def
+	test -f $(SIGNOFF_SPEF)
+	ODB_FILE=$(RESULTS_DIR)/6_final.odb SPEF_FILE=$(SIGNOFF_SPEF) SLOW_LIB_FILES="$(SLOW_LIBS)" \
+	  $(PNR_CMD) $(PROJECT_DIR)/flow/final_timing.tcl | tee $(REPORTS_DIR)/final_timing.rpt
 
 check-floorplan: $(RESULTS_DIR)/3_place.odb
 	$(ORFS) $(ORFS_KEEP) 3_place.odb.def
