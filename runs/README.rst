@@ -31,6 +31,7 @@ r09    1a7ed20   whole sign-off, S    +0.108    0.00      +0.113      0         
 r10    f7e3772   routed, T, checks    +0.043    0.00      +0.128      0          0      44.94% util.
 r11    9713b71   whole sign-off, U    +0.156    0.00      +0.112      0          0      44.93% util.
 r12    9713b71   U at 12.0 ns         -0.344    -18.77    --          --         --     44.93% util.
+r13    535365e   make signoff, clean  +0.156    0.00      +0.112      0          0      44.93% util.
 =====  ========  ===================  ========  ========  ==========  =========  =====  ===============
 
 Runs r03 to r08 were made while the clock-tree, routing and repair hooks
@@ -41,7 +42,8 @@ limits), all of which passed; its record is r08. Run U (r11) is T with the
 scan outputs gated by ``test_mode``, and is the committed flow's layout.
 Setup and hold of r07, r09 and r11 are sign-off's own figures after
 extraction. Run r12 times U's final database at the stepping B period with
-the flow's timer and the sign-off extraction of r11. The DRC column is the router's
+the flow's timer and the sign-off extraction of r11. Run r13 is ``make
+signoff`` from a clean checkout, which rebuilt run U exactly. The DRC column is the router's
 count of violations.
 
 2. Records

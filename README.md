@@ -51,10 +51,13 @@ stripes, and sign-off of the base revision at 12.5 ns: the whole run r11
 passed every check, and the project's own checks (four-state reset check and
 scan shift simulation on the final netlist, floorplan and scan targets on
 the final DEF) pass and were each seen to fail on a bad input.
-`signoff/pending` is empty.
+`signoff/pending` is empty. `make signoff` from a clean checkout of commit
+535365e (run r13, 80 minutes) rebuilt the same netlist and DEF, gave SIGNOFF
+PASS with the figures of r11, and passed every own check.
 
 Open: stepping B (12.0 ns by ECO rounds on the routed database) has not been
-started. DRC density was not checked by the sign-off deck, and the SRAMs are
+started. At 12.0 ns run U misses by 0.344 ns on 189 endpoints in the flow's
+timer (run r12). DRC density was not checked by the sign-off deck, and the SRAMs are
 black boxes to DRC and LVS. The sign-off command's comparison of the
 netlists with the RTL rests partly on random simulation (1,106 of 30,827
 compare points); the project's own equivalence job (`make equiv-final`)
