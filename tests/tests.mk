@@ -49,6 +49,8 @@ whitebox-test:
 	  bash tests/expect_fail.sh build/faults/whitebox_$$mutant.log "mutant $$mutant caught" \
 	    bash tests/whitebox/run_whitebox.sh --mutant $$mutant; \
 	done
+	bash tests/expect_fail.sh build/faults/whitebox_late_phase.log "fault late_phase caught" \
+	  bash tests/whitebox/run_whitebox.sh --fault late_phase
 
 # ------------------------------------------------------------------------------
 # Four-state reset check and scan shift simulation

@@ -21,6 +21,7 @@ package dfts_whitebox_pkg;
   int reset_cycles = 0;
   int idle_cycles  = 0;
   int gate_cycles  = 0;
+  int products     = 0;
 
   function automatic string phase_name();
     return core_reset ? "in core reset" : "while the block is idle";
@@ -30,12 +31,13 @@ package dfts_whitebox_pkg;
   // Attached checkers
   // ==========================================================================
 
-  int banks      = 0;
-  int map_rams   = 0;
-  int gates      = 0;
-  int crossbars  = 0;
-  int generators = 0;
-  int twiddles   = 0;
+  int banks       = 0;
+  int map_rams    = 0;
+  int gates       = 0;
+  int crossbars   = 0;
+  int generators  = 0;
+  int twiddles    = 0;
+  int multipliers = 0;
 
   // ==========================================================================
   // Port selections

@@ -7,17 +7,42 @@ module lectoure_dfts_whitebox_tb;
   import dfts_tb_pkg::*;
   import dfts_whitebox_pkg::*;
 
-  localparam int POINTS      = 1200;
-  localparam int QUARTER     = POINTS / 4;
-  localparam int PASSES      = 5;
   localparam int SETTLE      = 8;
   localparam int GATE_SETTLE = 4;
+  localparam int SIZES       = 34;
 
-  // Selections of each bank by one 1,200-point symbol with every block
-  // allocated: the load and five passes write every word, the passes read
-  // every word and the mapper reads one word of each bank per beat.
-  localparam int BANK_WRITES = QUARTER * (1 + PASSES);
-  localparam int BANK_READS  = QUARTER * PASSES + BEATS;
+  // ==========================================================================
+  // Symbol sizes
+  // ==========================================================================
+
+  // Passes of a transform of 12 N_RB points: radix 4 for each two factors
+  // of two, radix 2 for an odd one, and one pass for each three or five
+  function automatic int pass_count(int n_rb);
+    int rest   = 12 * n_rb;
+    int twos   = 0;
+    int others = 0;
+    while (rest % 2 == 0) begin
+      rest = rest / 2;
+      twos++;
+    end
+    while (rest % 3 == 0) begin
+      rest = rest / 3;
+      others++;
+    end
+    while (rest % 5 == 0) begin
+      rest = rest / 5;
+      others++;
+    end
+    return twos / 2 + twos % 2 + others;
+  endfunction
+
+  // Selections of each bank by one symbol whose page allocates every block.
+  // The load and each pass write every word once, each pass reads every
+  // word once, and the mapper reads each word once, four banks at a time,
+  // so every bank takes a quarter of each.
+  function automatic int bank_selections(int n_rb);
+    return 3 * n_rb * (1 + pass_count(n_rb));
+  endfunction
 
   // ==========================================================================
   // Clocks
@@ -220,6 +245,12 @@ module lectoure_dfts_whitebox_tb;
                 g_lane[3].phase_zero})
   );
 
+  bind dfts_twiddle_mult dfts_whitebox_product whitebox (
+    .clk         (clk),
+    .data_valid  (in_valid),
+    .phase_valid (lectoure_dfts.phase_valid)
+  );
+
   // ==========================================================================
   // Phases of the block
   // ==========================================================================
@@ -294,7 +325,7 @@ module lectoure_dfts_whitebox_tb;
   longint watchdog_cycles;
 
   task automatic check_attached();
-    int units = crossbars + generators + twiddles;
+    int units = crossbars + generators + twiddles + multipliers;
     if (banks != 8 || map_rams != 1 || gates != 4)
       report_error($sformatf("checkers at %0d banks, %0d map macros and %0d clock gates, not 8, 1 and 4",
                              banks, map_rams, gates));
@@ -304,15 +335,15 @@ module lectoure_dfts_whitebox_tb;
       report_error("no unit checker attached, though +require_units was given");
     else if (units == 0)
       $display("NOTE: no unit hierarchy in the design, so only the macro and clock-gate checks apply");
-    else if (crossbars != 1 || generators != 3 || twiddles != 1)
-      report_error($sformatf("checkers at %0d crossbars, %0d generators and %0d twiddle units, not 1, 3 and 1",
-                             crossbars, generators, twiddles));
+    else if (crossbars != 1 || generators != 3 || twiddles != 1 || multipliers != 1)
+      report_error($sformatf({"checkers at %0d crossbars, %0d generators, %0d twiddle units and %0d multipliers,",
+                              " not 1, 3, 1 and 1"}, crossbars, generators, twiddles, multipliers));
   endtask
 
   task automatic end_run();
-    $display("Checks applied in %0d cycles of core reset, %0d idle cycles and %0d with the clock gates",
-             reset_cycles, idle_cycles, gate_cycles);
-    if (reset_cycles == 0 || idle_cycles == 0 || gate_cycles == 0)
+    $display("Checks applied in %0d cycles of core reset, %0d idle cycles, %0d with the clock gates and %0d products",
+             reset_cycles, idle_cycles, gate_cycles, products);
+    if (reset_cycles == 0 || idle_cycles == 0 || gate_cycles == 0 || (multipliers > 0 && products == 0))
       report_error("a group of checks never applied");
     $display("Run %s ended at cycle %0d with %0d errors", test_name, cycle, error_count);
     if (error_count == 0)
@@ -402,10 +433,10 @@ module lectoure_dfts_whitebox_tb;
   endtask
 
   // Pairs are queued between edges, so that the idle flags never miss them.
-  task automatic send_symbol();
+  task automatic send_symbol(int n_rb = BLOCKS);
     logic [63:0] pairs [$];
     @(negedge clk);
-    for (int n = 0; n < POINTS / 2; n++)
+    for (int n = 0; n < 6 * n_rb; n++)
       pairs.push_back({$urandom, $urandom});
     tag++;
     source.push_symbol(pairs, tag);
@@ -426,7 +457,7 @@ module lectoure_dfts_whitebox_tb;
 
   task automatic wait_loaded(int limit, string label);
     int waited = 0;
-    while (source.pairs_sent(tag) < POINTS / 2) begin
+    while (source.pairs_sent(tag) < 6 * BLOCKS) begin
       @(posedge clk);
       if (++waited > limit)
         fatal($sformatf("%s: symbol %0d not loaded after %0d cycles", label, tag, limit));
@@ -453,21 +484,23 @@ module lectoure_dfts_whitebox_tb;
     window_sent       = map_writes_sent;
   endfunction
 
-  // Every bank port is selected for whole symbols only, and the symbols
-  // fill exactly four banks each. The map macro is read once per block of a
-  // symbol and written once per map write.
-  function automatic void close_window(int symbols, string label);
+  // Every bank port is selected for whole symbols only, and the symbols,
+  // all of N_RB blocks, fill exactly four banks each. The map macro is read
+  // once per block of the band for each symbol and written once per map
+  // write.
+  function automatic void close_window(int symbols, string label, int n_rb = BLOCKS);
     int writes;
     int reads;
     int filled = 0;
+    int whole  = bank_selections(n_rb);
     for (int bank = 0; bank < 8; bank++) begin
       writes = bank_writes[bank] - window_writes[bank];
       reads  = bank_reads[bank] - window_reads[bank];
-      if (writes % BANK_WRITES != 0 || reads != writes / BANK_WRITES * BANK_READS)
-        report_error($sformatf("%s: %s took %0d writes and %0d reads, not whole symbols of %0d and %0d",
-                               label, bank_names[bank], writes, reads, BANK_WRITES, BANK_READS));
+      if (writes % whole != 0 || reads != writes)
+        report_error($sformatf("%s: %s took %0d writes and %0d reads, not whole symbols of %0d each",
+                               label, bank_names[bank], writes, reads, whole));
       else
-        filled += writes / BANK_WRITES;
+        filled += writes / whole;
     end
     if (filled != 4 * symbols)
       report_error($sformatf("%s: bank selections make %0d bank loads, expected %0d for %0d symbols",
@@ -523,6 +556,29 @@ module lectoure_dfts_whitebox_tb;
     close_window(1, "after the reset");
   endtask
 
+  // Every allowed size once, smallest first, each drained to an idle block.
+  // The map allocates the whole band, so the mapper reads the first N_RB
+  // blocks.
+  task automatic test_sizes();
+    int    sizes = 0;
+    string label;
+    start_up();
+    program_band();
+    for (int n_rb = 1; n_rb <= BLOCKS; n_rb++) begin
+      if (!size_allowed(n_rb))
+        continue;
+      sizes++;
+      label = $sformatf("N_RB %0d", n_rb);
+      reg_write(REG_PAGE0_SIZE, 32'(n_rb));
+      open_window();
+      send_symbol(n_rb);
+      wait_idle(sizes, 20000, label);
+      close_window(1, label, n_rb);
+    end
+    if (sizes != SIZES)
+      report_error($sformatf("%0d sizes sent, not %0d", sizes, SIZES));
+  endtask
+
   initial begin
     test_name = "stream";
     void'($value$plusargs("test=%s", test_name));
@@ -531,6 +587,7 @@ module lectoure_dfts_whitebox_tb;
     case (test_name)
       "stream":     test_stream();
       "reset_core": test_reset_core();
+      "sizes":      test_sizes();
       default:      fatal($sformatf("unknown test %s", test_name));
     endcase
     end_run();

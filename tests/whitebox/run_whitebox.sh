@@ -9,17 +9,20 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
 
 usage() {
-  echo "usage: run_whitebox.sh [--mutant N]" >&2
+  echo "usage: run_whitebox.sh [--mutant N | --fault NAME]" >&2
   exit 2
 }
 
 mutant=
+fault=
 while [ $# -gt 0 ]; do
   case $1 in
     --mutant) [ $# -ge 2 ] || usage; mutant=$2; shift 2 ;;
+    --fault)  [ $# -ge 2 ] || usage; fault=$2; shift 2 ;;
     *)        usage ;;
   esac
 done
+[ -z "$mutant" ] || [ -z "$fault" ] || usage
 
 fail() {
   echo "run_whitebox: $*" >&2
@@ -44,6 +47,7 @@ macros=$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog
 
 out=build/whitebox/rtl
 [ -z "$mutant" ] || out=build/whitebox/mutant_$mutant
+[ -z "$fault" ] || out=build/whitebox/fault_$fault
 rm -rf "$out"
 mkdir -p "$out/models"
 
@@ -58,18 +62,20 @@ for file in "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v"; do
 done
 
 # ----------------------------------------------------------------------------
-# Design sources, with one mutant where asked
+# Design sources, with one mutant or fault where asked
 # ----------------------------------------------------------------------------
 
 mapfile -t design_files < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
 [ "${#design_files[@]}" -gt 0 ] || fail "no design files in design.json"
 
 rtl=rtl
-if [ -n "$mutant" ]; then
+q="'"
+if [ -n "$mutant" ] || [ -n "$fault" ]; then
   rtl=$out/rtl
   cp -r rtl "$rtl"
-  q="'"
+fi
 
+if [ -n "$mutant" ]; then
   # Each change stands for the sign-off mutant of that number. Where it hits
   # one instance of a shared module, the module takes a parameter MUTANT
   # that only that instance sets, so module names stay as they are.
@@ -124,16 +130,34 @@ if [ -n "$mutant" ]; then
       fail "no change is defined for mutant $mutant (2, 12, 93, 97, 106 or 109)"
       ;;
   esac
+fi
 
+# A fault is a design error that one check of this bench must report.
+if [ -n "$fault" ]; then
+  case $fault in
+    late_phase)
+      # the phase generator starts one edge late, so the first products of
+      # each pass meet twiddles of no valid phase
+      sed -i "s/^  assign phase_start = start_history\[pass_depth - 4${q}d5\];$/  assign phase_start = start_history[pass_depth - 4${q}d4];/" \
+        "$rtl/dfts_ctrl.sv"
+      expected=("dfts_ctrl.sv:2")
+      ;;
+    *)
+      fail "no fault is defined by the name $fault (late_phase)"
+      ;;
+  esac
+fi
+
+if [ -n "$mutant" ] || [ -n "$fault" ]; then
   # Every change must have landed, or the run proves nothing. The counts are
   # of removed and added lines.
   for item in "${expected[@]}"; do
     file=${item%%:*}
     lines=${item##*:}
     changed=$(diff "rtl/$file" "$rtl/$file" | grep -c '^[<>]' || true)
-    [ "$changed" -eq "$lines" ] || fail "mutant $mutant: $file has $changed changed lines, expected $lines"
+    [ "$changed" -eq "$lines" ] || fail "${mutant:+mutant $mutant}${fault:+fault $fault}: $file has $changed changed lines, expected $lines"
   done
-  echo "run_whitebox: mutant $mutant applied in $rtl"
+  echo "run_whitebox: ${mutant:+mutant $mutant}${fault:+fault $fault} applied in $rtl"
 fi
 
 sources=()
@@ -152,6 +176,7 @@ bench=(
   tests/whitebox/dfts_whitebox_xbar.sv
   tests/whitebox/dfts_whitebox_agu.sv
   tests/whitebox/dfts_whitebox_twiddle.sv
+  tests/whitebox/dfts_whitebox_product.sv
   tests/whitebox/lectoure_dfts_whitebox_tb.sv
 )
 for file in "${bench[@]}"; do
@@ -181,7 +206,7 @@ $SIM_TWOSTATE --binary --timing -j 4 \
 # ----------------------------------------------------------------------------
 
 # the runs of the bench's sign-off entry
-runs=("+test=stream" "+test=reset_core")
+runs=("+test=stream" "+test=reset_core" "+test=sizes")
 starts=("+verilator+rand+reset+0" "+verilator+rand+reset+1")
 failed=0
 start_time=$SECONDS
@@ -206,7 +231,7 @@ done
 
 echo "run_whitebox: simulation took $((SECONDS - start_time)) s"
 if [ "$failed" -ne 0 ]; then
-  echo "run_whitebox: FAIL${mutant:+ (mutant $mutant caught)}"
+  echo "run_whitebox: FAIL${mutant:+ (mutant $mutant caught)}${fault:+ (fault $fault caught)}"
   exit 1
 fi
-echo "run_whitebox: PASS${mutant:+ (mutant $mutant not caught)}"
+echo "run_whitebox: PASS${mutant:+ (mutant $mutant not caught)}${fault:+ (fault $fault not caught)}"
