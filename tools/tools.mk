@@ -78,3 +78,32 @@ tool-versions:
 	@$(OPENROAD_EXE) --version
 	@$(SIM_EXE) --version
 	@$(EQUIV_EXE) --version
+
+# ------------------------------------------------------------------------------
+# Equivalence of the ECO rounds
+# ------------------------------------------------------------------------------
+
+# Each round's final netlist against the base's, register by register and with
+# scan in. The checker refuses paths through links, so the job runs in the real
+# build folder.
+ECO_EQUIV_LIBS = $(foreach lib,$(SYNTH_LIBS),--lib $(lib))
+define ECO_EQUIV_RUN
+	dir=$$(realpath -m $(PROJECT_DIR)/build)/eco-equiv/$(1); rm -rf $$dir; mkdir -p $$dir/in; \
+	cp $(ECO_HOME)/base/6_final.v $$dir/in/golden.v; cp $(2) $$dir/in/candidate.v; \
+	cd $$dir && $(EQUIV_EXE) in/golden.v in/candidate.v --top $(DESIGN) $(ECO_EQUIV_LIBS) \
+	  --paired --clock clk --clock axi_clk --threads 4 --wall 1200 \
+	  --report report.json --log eqcheck.log > run.log 2>&1; status=$$?; tail -8 run.log; exit $$status
+endef
+
+.PHONY: equiv-eco equiv-eco-fault
+# Both run on the rounds as built: make eco comes first.
+equiv-eco:
+	set -e; $(foreach round,$(ECO_ROUNDS),($(call ECO_EQUIV_RUN,eco$(round),$(ECO_HOME)/eco$(round)/6_final.v));)
+
+# The last round with one NAND2 made a NOR2 must be refused
+equiv-eco-fault:
+	mkdir -p build/eco-equiv
+	sed '0,/sky130_fd_sc_hd__nand2_1 /s//sky130_fd_sc_hd__nor2_1 /' $(ECO_HOME)/$(ECO_LAST)/6_final.v \
+	  > build/eco-equiv/bad_netlist.v
+	bash tests/expect_fail.sh build/eco-equiv/fault.log '^NOT-EQUIVALENT' \
+	  bash -c '$(call ECO_EQUIV_RUN,fault,$(realpath -m build)/eco-equiv/bad_netlist.v)'
