@@ -219,3 +219,11 @@ check-floorplan-fault: $(RESULTS_DIR)/3_place.odb
 
 clean:
 	rm -rf $(BUILD_DIR)
+
+# ------------------------------------------------------------------------------
+# Stepping B
+# ------------------------------------------------------------------------------
+
+include eco/eco.mk
+include eco/checks.mk
+-include flow/handoff.mk

@@ -579,6 +579,31 @@ unknown, in functional operation.
 section 11, since three lanes take 2,000 issue cycles for 1,200 points
 against a limit of 1,560 cycles. The cell count is reported as a result.
 
+9.4 Planned size
+----------------
+
+The requirement estimated about 38,000 cells. The first synthesis of the full
+RTL gave 70,070 cells (run r01), the signed-off netlist has 70,061, and the
+routed base holds 105,272 standard cells besides taps and fill (run r14). The
+units' trial syntheses of run r01 show where the estimate fell short, as
+listed below. The butterfly computes radix 2, 3 and 5 within each lane, the
+mapper needs eight 16 x 18-bit and four 16 x 17-bit products a beat for its
+rounding rules, and the output FIFO holds 16 beats of 128 bits in flops. A
+later revision plans from about 70,000 synthesized cells and 105,000 placed
+cells at ``LANES`` = 4.
+
+==================  ===============  ==============
+Unit                Cells (r01)      First estimate
+==================  ===============  ==============
+dfts_butterfly      18,156           8,000
+dfts_mapper         12,527           5,000
+dfts_twiddle_mult   8,356            8,000
+dfts_output         5,355            2,600
+dfts_twiddle        4,582            5,000
+dfts_input          2,187            1,000
+dfts_regs           1,319            2,500
+==================  ===============  ==============
+
 10. Floorplan
 =============
 
@@ -642,3 +667,64 @@ latency over its symbols. Its saturation run keeps the source never idle and
 prints ``FIGURE symbol_cycles N``, the mean interval between the first
 output beats of consecutive symbols in steady state. The bench fails above
 1,560 and 5,700.
+
+12. Stepping B
+==============
+
+Stepping B runs ``clk`` at 12.0 ns and ``axi_clk`` at 24.0 ns. It is made by
+timing ECO rounds on the routed database of the base revision (12.5 ns), and
+the last round's layout is the stepping B layout. A round may resize cells,
+clock tree cells included, add buffers and move a few registers. The logic,
+outline, pins, macros and power grid are kept, and the clock tree is not
+rebuilt. Every round is proved equivalent to the base's final netlist and
+signed off in both modes.
+
+12.1 Fixed items
+----------------
+
+``make check-eco`` compares the last round's final DEF with the base's final
+DEF and holds the items below unchanged. The logic, ports, pins, pin order and
+outline are held by the sign-off configuration of stepping B.
+
+==========  ==================================================================
+Item        Held unchanged
+==========  ==================================================================
+Macros      Every block instance with its master, location and orientation.
+            No block is added or removed.
+Power grid  Every wire of VDD and VSS (status, layer, width, shape type and
+            points), the nets' connections and the generated vias that the
+            wires use
+Clock tree  The buffers, inverters and clock gates reached from ``clk`` and
+            ``axi_clk``, their input and output nets, and every pin on these
+            nets. A tree cell may change its drive strength within its cell
+            family (``clkbuf_4`` to ``clkbuf_8``), never its family
+            (``clkinv`` to ``inv``).
+==========  ==================================================================
+
+12.2 Disturbed instances
+------------------------
+
+At most 4.0% of the standard-cell instances may be disturbed over all rounds.
+An instance is disturbed when its master has changed (resized), its location
+or orientation has changed (moved), or it has been added or removed. It is
+counted once however many of these apply. The last round is compared with the
+base directly, so the count is cumulative.
+
+The denominator is the base's standard-cell instances without fill, decap and
+tap cells. Fill and decap cells carry no logic and are removed and placed
+again around every changed cell, so they are left out of both figures. Tap
+cells are fixed by the floorplan. Counting them would raise the denominator by
+two thirds, and 4% of that total would let 6.6% of the cells that carry the
+function change, so a figure with taps is printed for reference only. Antenna
+diodes, tie cells and clock tree cells are counted.
+
+The figures of the base's final layout (run U) are given below.
+
+=============================================  =========
+Item                                           Instances
+=============================================  =========
+Standard cells (denominator)                   105,272
+Tap cells (not counted)                        69,213
+Fill cells (not counted)                       565,093
+Largest disturbed count within 4.0%            4,210
+=============================================  =========

@@ -2,7 +2,7 @@
 # checks.mk  Fixed items and disturbed count of the ECO rounds
 # ==============================================================================
 
-ECO_LAST      ?= eco3
+ECO_LAST      ?= eco$(lastword $(ECO_ROUNDS))
 ECO_LIMIT     ?= 4.0
 ECO_RESULTS   ?= $(BUILD_DIR)/results/sky130hd/$(DESIGN)
 ECO_BASE_DEF  ?= $(ECO_RESULTS)/base/6_final.def

@@ -92,12 +92,45 @@ fault-checks:
 	  bash tests/scan/run_scan.sh --fault --out build/scan/fault $(FINAL_DIR)/6_final.v
 	$(MAKE) --no-print-directory check-floorplan-fault
 
-# the command's verdict decides; the own checks run after it either way
-signoff: gds
-	signoff lock
+# Own checks of stepping B's final layout, and its fixed items
+.PHONY: final-checks-b eco-checks
+final-checks-b:
+	$(MAKE) --no-print-directory final-checks FINAL_DIR=build/lectoure_dfts/results/sky130hd/lectoure_dfts/$(ECO_LAST)
+
+eco-checks:
 	status=0; \
-	signoff run signoff/lectoure_dfts.toml -j 8 || status=1; \
+	$(MAKE) --no-print-directory check-eco || status=1; \
+	$(MAKE) --no-print-directory check-eco-fault || status=1; \
+	$(MAKE) --no-print-directory equiv-eco || status=1; \
+	$(MAKE) --no-print-directory equiv-eco-fault || status=1; \
+	exit $$status
+
+# Whole sign-off runs, one at a time
+.PHONY: signoff-base signoff-b own-checks
+signoff-base:
+	signoff run signoff/lectoure_dfts.toml -j 8
+
+signoff-b:
+	signoff run signoff/lectoure_dfts_b.toml -D round=$(ECO_LAST) -j 8
+
+own-checks:
+	status=0; \
 	$(MAKE) --no-print-directory final-checks || status=1; \
 	$(MAKE) --no-print-directory equiv-final || status=1; \
 	$(MAKE) --no-print-directory fault-checks || status=1; \
+	$(MAKE) --no-print-directory final-checks-b || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
+	$(MAKE) --no-print-directory check-views || status=1; \
+	$(MAKE) --no-print-directory check-views-fault || status=1; \
+	exit $$status
+
+# The command's verdict decides, and the own checks run either way. The ECO
+# rounds are built beside the base's whole run, and the own checks beside
+# stepping B's.
+signoff: gds
+	signoff lock
+	status=0; \
+	$(MAKE) --no-print-directory -k -j2 signoff-base eco || status=1; \
+	$(MAKE) --no-print-directory -k -j2 signoff-b own-checks || status=1; \
 	exit $$status
