@@ -108,7 +108,8 @@ Registers, taper, gains    kept                                 defaults
 Map RAM contents           kept                                 kept
 Map port (port 0 logic)    kept, an access in progress          cleared, an access in progress is
                            completes                            either done whole or not at all
-Current page, flip pending kept                                 page 0, no flip pending
+Current page and flip      kept                                 page 0, no flip pending
+pending
 Pending events             cleared, except a pending page flip  status and acknowledge cleared, a
                            which is raised (section 8)          core event still pending is reported
                                                                 after the reset ends
@@ -190,8 +191,8 @@ No ``in_eos`` on pair M/2           pair M/2 closes the symbol, later       zero
 N_RB of the page not one of the     up to ``in_eos`` or the next            zero symbol          SIZE_ERR
 34 allowed values                   ``in_sos``, nothing is stored
 Pair without ``in_sos`` while idle  discarded                               none                 MARKER_ERR
-``in_sof`` without ``in_sos``       the flag is ignored, the pair is        as if ``in_sof`` was MARKER_ERR
-                                    processed normally                      low
+``in_sof`` without ``in_sos``       the flag is ignored, the pair is        as if ``in_sof``     MARKER_ERR
+                                    processed normally                      was low
 ==================================  ======================================  ===================  =========
 
 A page flip requested with ``in_sof`` happens on the transfer of that pair

@@ -2,9 +2,9 @@
 .. r05_routability.rst  Routability target of the placer
 .. ============================================================================
 
-=========================================
+==========================================
 r05: routability target and antenna timing
-=========================================
+==========================================
 
 1. Result
 =========

@@ -37,7 +37,8 @@ Port register skew, clk, ss                0.112 ns      0.160 ns      0.5 ns
 Port register skew, axi_clk, ss            --            0.048 ns      0.75 ns
 Worst slew, SRAM address pin, ss           --            0.114 ns      0.5 ns
 Pins over the slew limit                   2             0             0
-Static IR drop, VDD / VSS                  0.12% / --    0.12% / 0.10% 3%
+Static IR drop, VDD / VSS                  0.12% / --    0.12% /       3%
+                                                         0.10%
 Power, workload at 12.5 ns, typical        140.3 mW      140.9 mW      --
 Cell area                                  949,977 um2   949,810 um2   --
 Wire length                                5.63 m        5.73 m        --

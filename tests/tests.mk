@@ -32,6 +32,7 @@ unit-test:
 
 bench-test:
 	signoff lock
+	signoff validate signoff/lectoure_dfts_b.toml
 	signoff run signoff/lectoure_dfts.toml --only lock,design,bench,mutants,coverage -j 8 --out build/signoff-bench
 
 test: model-test unit-test xcheck whitebox-test bench-test
@@ -105,13 +106,15 @@ eco-checks:
 	$(MAKE) --no-print-directory equiv-eco-fault || status=1; \
 	exit $$status
 
-# Whole sign-off runs, one at a time
+# Whole sign-off runs, one at a time; SIGNOFF_FLAGS=--release for a release
+SIGNOFF_FLAGS ?=
+
 .PHONY: signoff-base signoff-b own-checks
 signoff-base:
-	signoff run signoff/lectoure_dfts.toml -j 8
+	signoff run signoff/lectoure_dfts.toml -j 8 $(SIGNOFF_FLAGS)
 
 signoff-b:
-	signoff run signoff/lectoure_dfts_b.toml -D round=$(ECO_LAST) -j 8
+	signoff run signoff/lectoure_dfts_b.toml -D round=$(ECO_LAST) -j 8 $(SIGNOFF_FLAGS)
 
 own-checks:
 	status=0; \

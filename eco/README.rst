@@ -1,0 +1,93 @@
+.. ============================================================================
+.. README.rst  Timing ECO rounds of stepping B
+.. ============================================================================
+
+=============================
+Stepping B ECO rounds
+=============================
+
+1. Design
+=========
+
+Stepping B runs ``clk`` at 12.0 ns (83.33 MHz) and ``axi_clk`` at 24.0 ns. It
+is made from the base revision's routed database by timing ECO rounds. The
+base's RTL, constraints and flow are not touched, so ``make gds`` still
+rebuilds the base bit for bit. Each round is a Tcl script on the previous
+round's final database, run as a make stage that writes its own database,
+DEF, netlist and GDS into ``build/lectoure_dfts/results/sky130hd/lectoure_dfts/ecoN``.
+The rules of the ECO (no logic change, outline, pins, macros and power grid
+fixed, the clock tree resized but not rebuilt, at most 4% of the standard
+cells disturbed) are given in the specification, section 12.
+
+A round loads its start database with the slow and fast corners and the
+sign-off extraction of that database, changes cells, legalizes only the
+changed cells with every other cell locked, removes the wires of every net
+on a changed cell, and routes those nets again incrementally. Fill cells are
+then placed again and the supplies connected. No RTL or test change was
+needed, so ``eco/`` holds no patch.
+
+2. Rounds
+=========
+
+The rounds are listed below with sign-off's figures before and after each
+(setup at the slow corner, hold at the fast corner, func mode), and the
+disturbed count against the base's 105,272 standard cells.
+
+=====  =============================  ==================  =================  ========  =========  ==============  ======
+Round  Changes                        Setup WNS (ns)      Setup TNS (ns)     Failing   Hold (ns)  Disturbed       Record
+=====  =============================  ==================  =================  ========  =========  ==============  ======
+1      sizing on the adder chains,    -0.344 to -0.035    -15.69 to -0.265   143 to    +0.112 to  174 (0.165%)    r16
+       41 leaf clock inverters one                                           17        +0.113
+       size down for useful skew
+2      20 clock tree cells up to two  -0.035 to +0.088    -0.265 to 0        17 to 0   +0.113 to  453 (0.430%)    r17,
+       levels above the leaves one                                                     +0.113                     r18
+       size down, sizing on the
+       crossbar to butterfly paths
+=====  =============================  ==================  =================  ========  =========  ==============  ======
+
+The shift mode kept +15.212 ns of setup and +0.112 to +0.113 ns of hold in
+every round. Each round's netlist is proved equal to the base's final netlist
+register by register, with scan (``make equiv-eco``).
+
+3. Rerunning the Rounds
+=======================
+
+``make eco`` builds the base if needed, extracts it with the sign-off
+command's slack group (``build/eco/base``), and runs every round in order.
+Each round after the first starts from the previous round's database and its
+extraction (``build/eco/ecoN``), which ``make eco-slack`` also gives for the
+last round. The steps are listed below.
+
+==============================================  =============================================
+Command                                         Result
+==============================================  =============================================
+``make eco``                                    all rounds, to ``ecoN/6_final.gds``
+``make eco-slack``                              sign-off's extraction and timing of the last
+                                                round, in ``build/eco/ecoN``
+``make check-eco``                              macros, power grid, clock tree and the
+                                                disturbed count against the base
+``make check-eco-fault``                        the same check on seven bad layouts
+``make equiv-eco``                              each round's netlist against the base's
+``make final-checks-b``                         four-state check, scan shift simulation and
+                                                floorplan check of the last round
+``signoff run signoff/lectoure_dfts_b.toml``    whole sign-off of the last round;
+                                                ``-D round=ecoN`` for another round
+==============================================  =============================================
+
+A round takes about a minute in the router on eight threads, and the
+finishing report and GDS merge two more. The slack group of sign-off takes
+8 to 9 minutes on four threads, and a whole sign-off run about 85 minutes.
+
+4. Notes
+========
+
+The router's timer reads internal paths within 5 ps of sign-off, but counts
+the port budgets from a clock pin about 0.13 ns later than sign-off's, so
+input paths read worse and output paths better in the round logs (r16,
+section 4). The rounds therefore aim at a setup margin of 0.1 ns in the
+router's timer.
+
+The repair of the router stops when it cannot raise the worst endpoint, and
+then takes back what it sized. A round that leaves one endpoint out of reach
+of sizing must first mend that endpoint by other means, as round 2 did with
+the clock of the input unit.
