@@ -1,0 +1,145 @@
+# ==============================================================================
+# handoff.mk  Hand-off views of both revisions and their check
+# ==============================================================================
+
+ECO_LAST ?= eco$(lastword $(ECO_ROUNDS))
+
+HANDOFF_BASE_ODB := $(RESULTS_DIR)/6_final.odb
+HANDOFF_B_ODB    := $(BUILD_DIR)/results/sky130hd/$(DESIGN)/$(ECO_LAST)/6_final.odb
+
+HANDOFF_ODB    ?= $(HANDOFF_BASE_ODB)
+HANDOFF_DIR    ?= $(PROJECT_DIR)/build/handoff/base
+HANDOFF_PERIOD ?= 12.5
+
+.PHONY: handoff handoff-base handoff-b handoff-views \
+        check-views check-views-base check-views-b check-views-run check-views-fault check-views-fault-run
+
+# ------------------------------------------------------------------------------
+# Revisions
+# ------------------------------------------------------------------------------
+
+handoff: handoff-base handoff-b
+
+handoff-base:
+	$(MAKE) --no-print-directory handoff-views HANDOFF_ODB=$(HANDOFF_BASE_ODB) \
+	  HANDOFF_DIR=$(PROJECT_DIR)/build/handoff/base HANDOFF_PERIOD=12.5
+
+handoff-b:
+	@test -f $(HANDOFF_B_ODB) || { echo "handoff-b: no database $(HANDOFF_B_ODB) (ECO_LAST=$(ECO_LAST))"; exit 1; }
+	$(MAKE) --no-print-directory handoff-views HANDOFF_ODB=$(HANDOFF_B_ODB) \
+	  HANDOFF_DIR=$(PROJECT_DIR)/build/handoff/stepping_b HANDOFF_PERIOD=12.0
+
+# ------------------------------------------------------------------------------
+# Views of one revision
+# ------------------------------------------------------------------------------
+
+HANDOFF_SOURCE  := $(patsubst %/,%,$(dir $(HANDOFF_ODB)))
+HANDOFF_VIEW    := $(HANDOFF_DIR)/$(DESIGN)
+HANDOFF_LOGS    := $(HANDOFF_DIR)/logs
+HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+
+# RC corner of each library corner, as sign-off pairs them
+RC_ss_100C_1v60 := max
+RC_tt_025C_1v80 := nom
+RC_ff_n40C_1v95 := min
+
+RC_RULES_DIR := $(PDK_ROOT)/sky130A/libs.tech/openlane
+CELL_LEF     := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
+
+HANDOFF_SPEFS  := $(foreach rc,max nom min,$(HANDOFF_VIEW)_$(rc).spef)
+HANDOFF_LIBS   := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_VIEW)_$(corner).lib)
+HANDOFF_SDCS   := $(HANDOFF_VIEW)_func.sdc $(HANDOFF_VIEW)_shift.sdc
+HANDOFF_LAYOUT := $(HANDOFF_VIEW).gds $(HANDOFF_VIEW).lef $(HANDOFF_VIEW).v $(HANDOFF_VIEW).pg.v
+HANDOFF_FILES  := $(HANDOFF_LAYOUT) $(HANDOFF_SPEFS) $(HANDOFF_LIBS) $(HANDOFF_SDCS)
+
+# Each view and each check is made by a session that loads the whole design,
+# and only one such session may run at a time.
+.NOTPARALLEL: handoff handoff-views check-views
+
+handoff-views: $(HANDOFF_FILES)
+	@ls -l $(HANDOFF_FILES)
+
+$(HANDOFF_VIEW).gds: $(HANDOFF_ODB)
+	mkdir -p $(HANDOFF_DIR)
+	test -f $(HANDOFF_SOURCE)/6_final.gds
+	cp $(HANDOFF_SOURCE)/6_final.gds $@
+
+$(HANDOFF_VIEW).lef $(HANDOFF_VIEW).v $(HANDOFF_VIEW).pg.v &: $(HANDOFF_ODB) flow/views.tcl
+	mkdir -p $(HANDOFF_LOGS)
+	ODB_FILE=$(HANDOFF_ODB) CLOCK_PORTS="clk axi_clk" LEF_FILE=$(HANDOFF_VIEW).lef \
+	  NETLIST_FILE=$(HANDOFF_VIEW).v PG_NETLIST_FILE=$(HANDOFF_VIEW).pg.v \
+	  $(PNR_CMD) $(PROJECT_DIR)/flow/views.tcl > $(HANDOFF_LOGS)/views.log 2>&1 \
+	  || { tail -n 20 $(HANDOFF_LOGS)/views.log; exit 1; }
+
+# The extraction is the sign-off's: the router's own extractor gave this
+# layout 6% more capacitance and a worst setup slack 0.16 ns below sign-off.
+$(HANDOFF_SPEFS) &: $(HANDOFF_ODB) flow/views_extract.tcl
+	mkdir -p $(HANDOFF_LOGS)
+	test -f $(HANDOFF_SOURCE)/6_final.def
+	LEF_FILES="$(TECH_LEF) $(CELL_LEF) $(VIEW_LEFS)" DEF_FILE=$(HANDOFF_SOURCE)/6_final.def \
+	  RC_RULES="$(foreach rc,max nom min,$(RC_RULES_DIR)/rules.openrcx.sky130A.$(rc).calibre)" \
+	  SPEF_FILES="$(HANDOFF_SPEFS)" \
+	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit $(PROJECT_DIR)/flow/views_extract.tcl \
+	  > $(HANDOFF_LOGS)/extract.log 2>&1 \
+	  || { tail -n 20 $(HANDOFF_LOGS)/extract.log; exit 1; }
+
+# One session a corner, with the SRAMs' typical view at every corner
+$(HANDOFF_LIBS): $(HANDOFF_VIEW)_%.lib: $(HANDOFF_SPEFS) flow/views_timing.tcl constraints/func.sdc
+	ODB_FILE=$(HANDOFF_ODB) SPEF_FILE=$(HANDOFF_VIEW)_$(RC_$*).spef \
+	  LIB_FILES="$(CELL_LIBS)/sky130_fd_sc_hd__$*.lib $(SRAM_LIBS)" \
+	  MODE=func SDC_FILE=$(PROJECT_DIR)/constraints/func.sdc CORE_PERIOD=$(HANDOFF_PERIOD) \
+	  MODEL_FILE=$@ MODEL_LIBRARY=$(DESIGN)_$* WORK_DIR=$(HANDOFF_DIR)/work \
+	  $(PNR_CMD) $(PROJECT_DIR)/flow/views_timing.tcl > $(HANDOFF_LOGS)/model_$*.log 2>&1 \
+	  || { tail -n 20 $(HANDOFF_LOGS)/model_$*.log; exit 1; }
+
+# The budgets' reference pins are chosen at the slow corner.
+$(HANDOFF_SDCS): $(HANDOFF_VIEW)_%.sdc: $(HANDOFF_SPEFS) flow/views_timing.tcl constraints/%.sdc
+	ODB_FILE=$(HANDOFF_ODB) SPEF_FILE=$(HANDOFF_VIEW)_max.spef \
+	  LIB_FILES="$(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIBS)" \
+	  MODE=$* SDC_FILE=$(PROJECT_DIR)/constraints/$*.sdc CORE_PERIOD=$(HANDOFF_PERIOD) SDC_OUT=$@ \
+	  $(PNR_CMD) $(PROJECT_DIR)/flow/views_timing.tcl > $(HANDOFF_LOGS)/sdc_$*.log 2>&1 \
+	  || { tail -n 20 $(HANDOFF_LOGS)/sdc_$*.log; exit 1; }
+
+# ------------------------------------------------------------------------------
+# Check of the views against the layout
+# ------------------------------------------------------------------------------
+
+VIEWS_CHECK_DIR ?= $(PROJECT_DIR)/build/views-check/base
+
+check-views: check-views-base check-views-b
+
+check-views-base:
+	$(MAKE) --no-print-directory check-views-run HANDOFF_ODB=$(HANDOFF_BASE_ODB) \
+	  HANDOFF_DIR=$(PROJECT_DIR)/build/handoff/base HANDOFF_PERIOD=12.5 \
+	  VIEWS_CHECK_DIR=$(PROJECT_DIR)/build/views-check/base
+
+check-views-b:
+	@test -f $(HANDOFF_B_ODB) || { echo "check-views-b: no database $(HANDOFF_B_ODB) (ECO_LAST=$(ECO_LAST))"; exit 1; }
+	$(MAKE) --no-print-directory check-views-run HANDOFF_ODB=$(HANDOFF_B_ODB) \
+	  HANDOFF_DIR=$(PROJECT_DIR)/build/handoff/stepping_b HANDOFF_PERIOD=12.0 \
+	  VIEWS_CHECK_DIR=$(PROJECT_DIR)/build/views-check/stepping_b
+
+VIEWS_CHECK_ENV = CELL_LIB_DIR=$(CELL_LIBS) SRAM_LIB_FILES="$(SRAM_LIBS)"
+VIEWS_CHECK     = bash tests/views/run_check.sh --views $(HANDOFF_DIR) --layout $(HANDOFF_SOURCE)
+
+check-views-run: handoff-views
+	$(VIEWS_CHECK_ENV) $(VIEWS_CHECK) --out $(VIEWS_CHECK_DIR)
+
+# The check on the base's views with a bad input: a LEF with in_sof on the
+# north edge, and a slow model that asks 50 ps less setup time at in_sof. Each
+# must fail, with its own message.
+VIEWS_FAULT_DIR := $(PROJECT_DIR)/build/views-check/fault
+
+check-views-fault:
+	$(MAKE) --no-print-directory handoff-views HANDOFF_ODB=$(HANDOFF_BASE_ODB) \
+	  HANDOFF_DIR=$(PROJECT_DIR)/build/handoff/base HANDOFF_PERIOD=12.5
+	$(MAKE) --no-print-directory check-views-fault-run HANDOFF_ODB=$(HANDOFF_BASE_ODB) \
+	  HANDOFF_DIR=$(PROJECT_DIR)/build/handoff/base
+
+check-views-fault-run:
+	$(VIEWS_CHECK_ENV) bash tests/expect_fail.sh $(VIEWS_FAULT_DIR)/pin.log \
+	  '^check_views pins: pin in_sof lies on the north edge, the floorplan gives the west edge$$' \
+	  $(VIEWS_CHECK) --out $(VIEWS_FAULT_DIR) --fault pin
+	$(VIEWS_CHECK_ENV) bash tests/expect_fail.sh $(VIEWS_FAULT_DIR)/arc.log \
+	  '^check_views setup ss_100C_1v60: port in_sof: .* \+[0-9.]+ ps$$' \
+	  $(VIEWS_CHECK) --out $(VIEWS_FAULT_DIR) --fault arc
