@@ -28,6 +28,15 @@ start  = "build/lectoure_dfts/results/sky130hd/lectoure_dfts/base/6_final.def"
 keep   = ["logic", "ports", "pins", "pin_order", "outline"]
 
 # ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+
+# The workload runs at stepping B's period; the bench takes the first
+# +period_ns it is given, and axi_clk at twice that.
+[power]
+workload = "test=workload +period_ns=12.0"
+
+# ------------------------------------------------------------------------------
 # Targets of stepping B
 # ------------------------------------------------------------------------------
 
