@@ -68,3 +68,16 @@ endef
 ECO_FILL_CELLS := sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
 
 $(foreach round,$(ECO_ROUNDS),$(eval $(call ECO_ROUND,$(round))))
+
+# ------------------------------------------------------------------------------
+# Picture of the last round
+# ------------------------------------------------------------------------------
+
+.PHONY: eco-image
+eco-image: $(BUILD_DIR)/$(DESIGN)_b_routed.png
+
+$(BUILD_DIR)/$(DESIGN)_b_routed.png: $(ECO_HOME)/$(ECO_LAST)/6_final.gds
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(ECO_HOME)/$(ECO_LAST)/6_final.def \
+	  IMAGE_FILE=$(BUILD_DIR)/$(DESIGN)_b_routed_full.png SHOW_ROUTES=1 \
+	  openroad -no_init -no_splash -exit $(PROJECT_DIR)/flow/image.tcl
+	magick $(BUILD_DIR)/$(DESIGN)_b_routed_full.png -resize 1200x $@

@@ -32,6 +32,10 @@ r10    f7e3772   routed, T, checks    +0.043    0.00      +0.128      0         
 r11    9713b71   whole sign-off, U    +0.156    0.00      +0.112      0          0      44.93% util.
 r12    9713b71   U at 12.0 ns         -0.344    -18.77    --          --         --     44.93% util.
 r13    535365e   make signoff, clean  +0.156    0.00      +0.112      0          0      44.93% util.
+r14    535365e   U, cell origin       --        --        --          --         --     105,272 cells
+r15    1e66280   U, views check       +0.228    --        +0.134      --         --     --
+r16    e23e545   eco1 at 12.0 ns      -0.035    -0.265    +0.113      --         --     174 disturbed
+r17    e23e545   eco2 at 12.0 ns      +0.088    0.00      +0.113      --         --     453 disturbed
 =====  ========  ===================  ========  ========  ==========  =========  =====  ===============
 
 Runs r03 to r08 were made while the clock-tree, routing and repair hooks
@@ -43,8 +47,13 @@ scan outputs gated by ``test_mode``, and is the committed flow's layout.
 Setup and hold of r07, r09 and r11 are sign-off's own figures after
 extraction. Run r12 times U's final database at the stepping B period with
 the flow's timer and the sign-off extraction of r11. Run r13 is ``make
-signoff`` from a clean checkout, which rebuilt run U exactly. The DRC column is the router's
-count of violations.
+signoff`` from a clean checkout, which rebuilt run U exactly. Run r14
+breaks run U's standard cells down by the stage that added them. Run r15
+compares the hand-off timing models with flat timing at the ports; its
+slacks are the worst port slacks, setup at ss and hold at ff. Runs r16 and
+r17 are the ECO rounds of stepping B at 12.0 ns, with sign-off's slack
+figures and the cells disturbed against run U. The DRC column is the
+router's count of violations.
 
 2. Records
 ==========
