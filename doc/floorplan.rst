@@ -202,16 +202,16 @@ Skew limit                 none        A limit of 0.25 ns made the builder keep
 tree is built, ``flow/cts_repair.tcl`` reads the SDC again, takes the mean
 register arrival of each clock at the slow corner, and adds ``clkbuf_4``
 cells at the ``axi_clk`` pin until the two means are within half a stage
-(about 0.1 ns). The current layout has eight such cells. The mean arrivals
-on the final layout are listed below, from the extraction that sign-off
-makes.
+(about 0.1 ns). Run U has six such cells (run r14). The mean arrivals on
+the final layout of run U are listed below, as the whole sign-off run r11
+measured them.
 
 =========  ==============  ==================  =================
 Corner     ``clk`` (ns)    ``axi_clk`` (ns)    Difference (ns)
 =========  ==============  ==================  =================
-slow       3.568           3.447               0.122
-typical    2.003           1.925               0.078
-fast       1.342           1.299               0.042
+slow       3.622           3.494               0.128
+typical    2.040           1.948               0.092
+fast       1.374           1.303               0.071
 =========  ==============  ==================  =================
 
 The line is set at the slow corner from placement estimates. The tree of
