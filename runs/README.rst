@@ -36,6 +36,7 @@ r14    535365e   U, cell origin       --        --        --          --        
 r15    1e66280   U, views check       +0.228    --        +0.134      --         --     --
 r16    e23e545   eco1 at 12.0 ns      -0.035    -0.265    +0.113      --         --     174 disturbed
 r17    e23e545   eco2 at 12.0 ns      +0.088    0.00      +0.113      --         --     453 disturbed
+r18    e23e545   whole sign-off, B    +0.088    0.00      +0.113      0          0      44.93% util.
 =====  ========  ===================  ========  ========  ==========  =========  =====  ===============
 
 Runs r03 to r08 were made while the clock-tree, routing and repair hooks
@@ -52,7 +53,9 @@ breaks run U's standard cells down by the stage that added them. Run r15
 compares the hand-off timing models with flat timing at the ports; its
 slacks are the worst port slacks, setup at ss and hold at ff. Runs r16 and
 r17 are the ECO rounds of stepping B at 12.0 ns, with sign-off's slack
-figures and the cells disturbed against run U. The DRC column is the
+figures and the cells disturbed against run U. Run r18 is the whole
+sign-off run of round 2, which failed only power and IR drop (the workload
+ran at the base's period). The DRC column is the
 router's count of violations.
 
 2. Records

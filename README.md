@@ -9,37 +9,55 @@ edge taper, scatters the bins into up to two clusters, and streams the
 sky130hd block with nine SRAM macros, an AXI4-Lite register file and one
 interrupt, targeted at 80 MHz (base revision) and 83.33 MHz (stepping B).
 
-![Placed layout](runs/layout.png)
+![Routed layout of the base revision](runs/layout.png)
 
-The picture is the routed layout of run U (commit 9713b71, see [runs/README.rst](runs/README.rst)): set A along the north edge, set B along the south edge, the engine in the channel between them, the map RAM in the south-east.
+The base revision, run U (commit 9713b71): set A along the north edge, set B
+along the south edge, the engine in the channel between them, the map RAM in
+the south-east.
+
+![Routed layout of stepping B](runs/layout_b.png)
+
+Stepping B, ECO round 2 on run U (commit e23e545): the same placement and
+wiring, with 453 cells resized in place.
+
+## Revisions
+
+| Revision | Core clock | AXI clock | Layout | Sign-off |
+|---|---|---|---|---|
+| Base | 12.5 ns (80 MHz) | 25.0 ns | run U, `make gds` | SIGNOFF PASS, whole run r11 (commit 9713b71), repeated from a clean checkout by r13 (535365e) |
+| Stepping B | 12.0 ns (83.33 MHz) | 24.0 ns | two timing ECO rounds on run U, `make eco` | whole run r18 (commit e23e545): every check passed but power, whose workload ran at 12.5 ns; mended in c4cf8e1, see Status |
+
+Both revisions have the same outline, pins, macros and power grid, and the
+same logic: each ECO round's netlist is proved equal to the base's
+(`make equiv-eco`).
 
 ## Targets and results
 
-The table gives each target against the measured result, with the run that
-produced it. Run r11 is a whole sign-off run, in both modes at every corner,
-on the layout that `make gds` builds at commit 9713b71 (run U). It ended in
-SIGNOFF PASS.
+The table gives each target against the measured result of each revision,
+with the run that produced it. The base's figures come from the whole
+sign-off run r11 on run U, and stepping B's from the whole run r18 on ECO
+round 2.
 
-| Target | Limit | Result | Source |
+| Target | Limit | Base (r11) | Stepping B (r18) |
 |---|---|---|---|
-| Latency of a 1,200-point symbol | 1,560 cycles | 1,532 cycles, on RTL and both netlists | bench `test=workload`, gate-level runs, r11 |
-| Symbol interval, never-idle source | 5,700 cycles | 1,828 cycles | bench `test=saturation`, r11 |
-| Bit-exact output, all 34 sizes | model | pass | bench `test=sizes`, r11 |
-| Mutants caught (all / control) | 85% / 70% | 93% / 80% by the testbench; 100% / 85% with the internal-state bench | r11 |
-| Coverage (lines / branches) | 90% / 90% | 99.85% / 99.47% | r11 |
-| Synthesized cells | 114,000 (1.5 x 76,000) | 70,061 | r11 |
-| Setup, func, ss 100 C, 12.5 ns | slack >= 0 | +0.156 ns | r11 |
-| Hold, ff -40 C | slack >= 0 | +0.112 ns | r11 |
-| Setup, shift, 40 ns | slack >= 0 | +15.21 ns | r11 |
-| Clock-pin slew at typical | 150 ps | 90 ps | r11 |
-| Port register skew (clk / axi_clk) | 0.5 / 0.75 ns | 0.160 / 0.048 ns | r11 |
-| Static IR drop (VDD / VSS) | 3% | 0.12% / 0.10%, fed at the met5 pins | r11 |
-| Slew limit (SDC) | 0.5 ns | met, worst 0.114 ns at an SRAM address pin | r11 |
-| Router DRC / antenna | 0 | 0 / 0 | r11 |
-| DRC (kit deck) / LVS | clean | clean / pass | r11 |
-| Power, workload at 12.5 ns, typical | none | 140.9 mW (SRAMs at their stated power) | r11 |
-| Utilization | 45% | 44.93% | r11 |
-| Core clock, stepping B | 12.0 ns signed off | not run | open |
+| Latency of a 1,200-point symbol | 1,560 cycles | 1,532 cycles, on RTL and both netlists | 1,532 cycles, on RTL and both netlists |
+| Symbol interval, never-idle source | 5,700 cycles | 1,828 cycles | 1,828 cycles |
+| Bit-exact output, all 34 sizes | model | pass | pass |
+| Mutants caught (all / control) | 85% / 70% | 93% / 80% by the testbench; 100% / 85% with the internal-state bench | same RTL and benches |
+| Coverage (lines / branches) | 90% / 90% | 99.85% / 99.47% | same RTL and benches |
+| Synthesized cells | about 38,000 planned; sign-off ceiling 114,000 (1.5 x 76,000) | 70,061 (the unit split of r01 is in the specification, section 9.4) | the base's netlist |
+| Standard cells after layout | none | 105,272 (r14) | 105,272, 453 resized (0.43%) |
+| Disturbed cells, ECO | 4% of 105,272 | -- | 453 (0.430%), `make check-eco` |
+| Setup, func, ss 100 C | slack >= 0 | +0.156 ns at 12.5 ns | +0.088 ns at 12.0 ns |
+| Hold, ff -40 C | slack >= 0 | +0.112 ns | +0.113 ns |
+| Setup, shift, 40 ns | slack >= 0 | +15.21 ns | +15.21 ns |
+| Clock-pin slew at typical | 150 ps | 90 ps | 127 ps |
+| Port register skew (clk / axi_clk), worst corner | 0.5 / 0.75 ns | 0.160 / 0.057 ns | 0.164 / 0.057 ns |
+| Static IR drop (VDD / VSS) | 3% | 0.12% / 0.10%, fed at the met5 pins | not run in r18, which had no power figure; see Status |
+| Router DRC / antenna | 0 | 0 / 0 | 0 / 0 |
+| DRC (kit deck) / LVS | clean | clean / pass | clean / pass |
+| Power, workload, typical | none | 140.9 mW at 12.5 ns | 144.2 mW at 12.0 ns (r18, power check run again) |
+| Utilization | 45% | 44.93% | 44.93% |
 
 ## Status
 
@@ -47,21 +65,35 @@ Closed: the specification, the reference model and its schedule proof, the
 full RTL (frozen at commit 2d53cef), the testbench with both throughput
 figures, mutants and coverage, the constraints of both modes, the flow from
 synthesis to GDS with a designed clock tree, scan chains and met5 supply
-stripes, and sign-off of the base revision at 12.5 ns: the whole run r11
-passed every check, and the project's own checks (four-state reset check and
-scan shift simulation on the final netlist, floorplan and scan targets on
-the final DEF) pass and were each seen to fail on a bad input.
-`signoff/pending` is empty. `make signoff` from a clean checkout of commit
-535365e (run r13, 80 minutes) rebuilt the same netlist and DEF, gave SIGNOFF
-PASS with the figures of r11, and passed every own check.
+stripes, and sign-off of the base revision at 12.5 ns (r11, repeated from a
+clean checkout by r13). Stepping B meets 12.0 ns after two ECO rounds (r16,
+r17): round 1 sized the adder chains and delayed the leaf clocks of late
+registers, and round 2 delayed the input unit's clock one and two levels
+above the leaves and sized the crossbar to butterfly paths. Each round's
+netlist is equivalent to the base's, the fixed items hold (`make
+check-eco`), and the own checks pass on round 2 (four-state reset check,
+scan shift simulation, floorplan and scan targets). The hand-off views of
+both revisions are built by `make handoff` and checked against the layout
+(r15).
 
-Open: stepping B (12.0 ns by ECO rounds on the routed database) has not been
-started. At 12.0 ns run U misses by 0.344 ns on 189 endpoints in the flow's
-timer (run r12). DRC density was not checked by the sign-off deck, and the SRAMs are
-black boxes to DRC and LVS. The sign-off command's comparison of the
-netlists with the RTL rests partly on random simulation (1,106 of 30,827
-compare points); the project's own equivalence job (`make equiv-final`)
-proves the final netlist of run U equal to the RTL, with `scan_en` held at 0.
+Open:
+
+- Stepping B is not signed off yet. Its whole run r18 passed every check
+  but power, because the workload ran at the base's period. The
+  configuration now runs it at 12.0 ns, and the power check then passed
+  alone (144.2 mW). A whole run with that configuration is the release run.
+- Round 1 had only sign-off's slack group (it fails setup by 0.035 ns), not a
+  whole run.
+- DRC density is not checked by the block's deck, and the SRAMs are black
+  boxes to DRC and LVS; both are left to the chip (integration notes,
+  section 8).
+- The sign-off command's comparison of the netlists with the RTL rests
+  partly on random simulation (1,106 of 30,827 compare points); the
+  project's own equivalence job (`make equiv-final`) proves the base's final
+  netlist equal to the RTL, with `scan_en` held at 0.
+- Mutants 93, 97 and 106 survive the sign-off command's mutant check; the
+  testbench notes (section 7) show that none of them changes a value that a
+  port or a register read can see.
 
 ## Building and testing
 
@@ -71,19 +103,21 @@ The test command is
 
 which checks the generated tables and test cases, runs the schedule proof and
 the model's tests, the unit benches, the four-state reset check on the RTL,
-the internal-state bench (`tests/whitebox`) on the RTL and on the six mutant
-changes that it must catch, and the testbenches through the sign-off command
+the internal-state bench (`tests/whitebox`) on the RTL, on the six mutant
+changes and on the fault that it must catch, reads stepping B's sign-off
+configuration, and runs the testbenches through the sign-off command
 (`signoff run signoff/lectoure_dfts.toml --only lock,design,bench,mutants,coverage`).
-Other targets: `make synth`, `make place`, `make ci-flow` (synthesis to global
-placement with its checks), `make equiv`, `make early`,
-`make check-floorplan` (with `make check-floorplan-fault`, its run on a
-bad input), `make gds` (the whole flow to the merged GDS, about
-five minutes on eight threads after synthesis), and `make signoff`, which
-builds the GDS, runs the sign-off command whole (about 85 minutes) and then
-the project's own checks on the final netlist and DEF (four-state reset
-check, scan shift simulation, floorplan and scan targets), the equivalence
-of the final netlist with the RTL (`make equiv-final`), and the own checks'
-runs on bad inputs (`make fault-checks`).
+
+The main targets are listed below.
+
+| Target | Result |
+|---|---|
+| `make synth`, `make place`, `make gds` | synthesis, placement, the whole base flow to the merged GDS (about five minutes on eight threads after synthesis) |
+| `make ci-flow`, `make equiv`, `make early`, `make check-floorplan` | the flow to global placement with its checks, its equivalence with the RTL, the early sign-off check, the floorplan and scan targets (`make check-floorplan-fault` runs the last on a bad input) |
+| `make eco` | the ECO rounds of stepping B from the base's database ([eco/README.rst](eco/README.rst)) |
+| `make check-eco`, `make equiv-eco` | the fixed items and the disturbed count of stepping B, and each round's equivalence with the base (each with a `-fault` target on bad inputs) |
+| `make handoff`, `make check-views` | the hand-off views of both revisions and their check against the layout (`make check-views-fault` on bad views) |
+| `make signoff` | everything from a clean checkout: the base flow, its whole sign-off run beside the ECO rounds, stepping B's whole run beside the own checks of both revisions, the views and every fault run (about three hours); `SIGNOFF_FLAGS=--release` makes both runs release runs |
 
 The project needs the installed sign-off command `signoff`, the sky130A PDK
 with the sky130 SRAM macros in `$PDK_ROOT`, OpenROAD-flow-scripts in
@@ -101,4 +135,6 @@ one runs are listed in [tools/README.rst](tools/README.rst).
 | [doc/constraints.rst](doc/constraints.rst) | Constraints by mode |
 | [doc/floorplan.rst](doc/floorplan.rst) | Floorplan, power grid and scan |
 | [doc/design_review.rst](doc/design_review.rst) | Faults found in the plan, their fixes and their cover |
+| [doc/integration.rst](doc/integration.rst) | Integration notes: outline, pins, supply, clocks, port budgets, scan, hand-off files |
+| [eco/README.rst](eco/README.rst) | ECO rounds of stepping B, their figures and how to rerun them |
 | [runs/README.rst](runs/README.rst) | Table of runs and their records |
