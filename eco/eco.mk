@@ -22,12 +22,14 @@ eco-slack: $(ECO_SLACK)/$(ECO_LAST)/parasitics/ss_100C_1v60.spef
 # The sign-off command's slack group extracts the layout and times it in both
 # modes. Its parasitics are the start of the next round.
 $(ECO_SLACK)/base/parasitics/ss_100C_1v60.spef: $(RESULTS_DIR)/6_final.gds
+	mkdir -p $(ECO_SLACK)
 	signoff run signoff/$(DESIGN).toml --only slack -j 4 --out $(ECO_SLACK)/base \
 	  > $(ECO_SLACK)/base.log 2>&1 || true
 	tail -3 $(ECO_SLACK)/base.log
 	test -f $@ -a -f $(@D)/ff_n40C_1v95.spef
 
 $(ECO_SLACK)/eco%/parasitics/ss_100C_1v60.spef: $(ECO_HOME)/eco%/6_final.gds
+	mkdir -p $(ECO_SLACK)
 	signoff run signoff/$(DESIGN)_b.toml -D round=eco$* --only slack -j 4 --out $(ECO_SLACK)/eco$* \
 	  > $(ECO_SLACK)/eco$*.log 2>&1 || true
 	tail -3 $(ECO_SLACK)/eco$*.log
