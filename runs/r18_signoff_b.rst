@@ -19,7 +19,14 @@ func mode signs off. The bench runs at the first clock's period in
 ``design.json``, which is the base's 12.5 ns. The configuration now passes
 ``+period_ns=12.0`` to the workload (commit c4cf8e1), and the power check
 then passed alone (``--only power``, ``build/eco/power-b``), at 144.2 mW
-against 140.9 mW at 12.5 ns. The IR drop had not been computed in this run.
+against 140.9 mW at 12.5 ns. The IR drop, which this run could not compute
+without the power figure, passed in a later ``--only power,ir`` run
+(``build/eco/ir-b``) at 0.125% on VDD and 0.104% on VSS::
+
+  PASS  power        4 of 4 items passed, 628 s
+  PASS  ir           2 of 2 items passed, 941 s
+          drop/VDD: 0.12539 % (at most 3), 2.26 mV at u_bank_b1.u_sram
+          drop/VSS: 0.10361 % (at most 3), 1.86 mV at u_bank_a0.u_sram
 
 =================================  ===================  ======================
 Figure                             Stepping B (r18)     Base (r11)
@@ -35,7 +42,9 @@ Mean clock latency, clk, ss        3.630 ns             3.622 ns
 Latency, 1,200 points              1,532 cycles         1,532 cycles
 Cells resized, moved (frozen)      453, 94              --
 DRC (kit deck), LVS                clean, pass          clean, pass
-Power, workload, typical           not judged           140.9 mW
+Power, workload, typical           144.2 mW (rerun)     140.9 mW
+Static IR drop, VDD / VSS          0.125% / 0.104%      0.12% / 0.10%
+                                   (rerun)
 =================================  ===================  ======================
 
 The clock-pin slew rose from 90 to 127 ps at the typical corner, because the
@@ -68,5 +77,6 @@ so a cell both resized and moved counts twice there. The project's own count
 3. Not Checked
 ==============
 
-The IR drop was not computed, since it needs the power figure. The record
+The whole run computed no IR drop, since it needs the power figure; the
+figures above come from the later runs of those two checks alone. The record
 check wrote stepping B's figures to ``runs/signoff.csv`` and compared none.

@@ -53,7 +53,7 @@ round 2.
 | Setup, shift, 40 ns | slack >= 0 | +15.21 ns | +15.21 ns |
 | Clock-pin slew at typical | 150 ps | 90 ps | 127 ps |
 | Port register skew (clk / axi_clk), worst corner | 0.5 / 0.75 ns | 0.160 / 0.057 ns | 0.164 / 0.057 ns |
-| Static IR drop (VDD / VSS) | 3% | 0.12% / 0.10%, fed at the met5 pins | not run in r18, which had no power figure; see Status |
+| Static IR drop (VDD / VSS) | 3% | 0.12% / 0.10%, fed at the met5 pins | 0.13% / 0.10% (r18, power and IR drop checks run again) |
 | Router DRC / antenna | 0 | 0 / 0 | 0 / 0 |
 | DRC (kit deck) / LVS | clean | clean / pass | clean / pass |
 | Power, workload, typical | none | 140.9 mW at 12.5 ns | 144.2 mW at 12.0 ns (r18, power check run again) |
@@ -80,8 +80,9 @@ Open:
 
 - Stepping B is not signed off yet. Its whole run r18 passed every check
   but power, because the workload ran at the base's period. The
-  configuration now runs it at 12.0 ns, and the power check then passed
-  alone (144.2 mW). A whole run with that configuration is the release run.
+  configuration now runs it at 12.0 ns, and the power and IR drop checks
+  then passed alone (144.2 mW, 0.13% and 0.10% of drop). A whole run with
+  that configuration is the release run.
 - Round 1 had only sign-off's slack group (it fails setup by 0.035 ns), not a
   whole run.
 - DRC density is not checked by the block's deck, and the SRAMs are black
