@@ -47,6 +47,12 @@ Static IR drop, VDD / VSS          0.125% / 0.104%      0.12% / 0.10%
                                    (rerun)
 =================================  ===================  ======================
 
+The gate-level check ran every bench run on the synthesized netlist and on
+round 2's final netlist, from three random starts and from all ones, and all
+passed. Its workload runs on the final netlist printed ``FIGURE
+latency_cycles 1532``, within the limit of 1,560 cycles. The gate-level runs
+have no cell delays, so the bench's clock period does not change the figure.
+
 The clock-pin slew rose from 90 to 127 ps at the typical corner, because the
 rounds took leaf clock inverters down in size (r16, r17). The limit is 150
 ps.
