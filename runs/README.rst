@@ -37,6 +37,7 @@ r15    1e66280   U, views check       +0.228    --        +0.134      --        
 r16    e23e545   eco1 at 12.0 ns      -0.035    -0.265    +0.113      --         --     174 disturbed
 r17    e23e545   eco2 at 12.0 ns      +0.088    0.00      +0.113      --         --     453 disturbed
 r18    e23e545   whole sign-off, B    +0.088    0.00      +0.113      0          0      44.93% util.
+r19    4c26aa2   release run, both    +0.088    0.00      +0.112      0          0      44.93% util.
 =====  ========  ===================  ========  ========  ==========  =========  =====  ===============
 
 Runs r03 to r08 were made while the clock-tree, routing and repair hooks
@@ -55,7 +56,9 @@ slacks are the worst port slacks, setup at ss and hold at ff. Runs r16 and
 r17 are the ECO rounds of stepping B at 12.0 ns, with sign-off's slack
 figures and the cells disturbed against run U. Run r18 is the whole
 sign-off run of round 2, which failed only power and IR drop (the workload
-ran at the base's period). The DRC column is the
+ran at the base's period). Run r19 is ``make signoff`` of release 1.0 from
+a clean checkout, with both whole runs as release runs; its slacks are
+stepping B's setup and the worse hold of the two. The DRC column is the
 router's count of violations.
 
 2. Records

@@ -24,8 +24,8 @@ wiring, with 453 cells resized in place.
 
 | Revision | Core clock | AXI clock | Layout | Sign-off |
 |---|---|---|---|---|
-| Base | 12.5 ns (80 MHz) | 25.0 ns | run U, `make gds` | SIGNOFF PASS, whole run r11 (commit 9713b71), repeated from a clean checkout by r13 (535365e) |
-| Stepping B | 12.0 ns (83.33 MHz) | 24.0 ns | two timing ECO rounds on run U, `make eco` | whole run r18 (commit e23e545): every check passed but power, whose workload ran at 12.5 ns; mended in c4cf8e1, see Status |
+| Base | 12.5 ns (80 MHz) | 25.0 ns | run U, `make gds` | SIGNOFF PASS, whole run r11 (commit 9713b71), repeated from clean checkouts by r13 (535365e) and as a release run by r19 (4c26aa2) |
+| Stepping B | 12.0 ns (83.33 MHz) | 24.0 ns | two timing ECO rounds on run U, `make eco` | not signed off: the release run r19 (commit 4c26aa2) passed 30 checks and failed only the record check, since no power figure is recorded for it (see Status) |
 
 Both revisions have the same outline, pins, macros and power grid, and the
 same logic: each ECO round's netlist is proved equal to the base's
@@ -35,8 +35,9 @@ same logic: each ECO round's netlist is proved equal to the base's
 
 The table gives each target against the measured result of each revision,
 with the run that produced it. The base's figures come from the whole
-sign-off run r11 on run U, and stepping B's from the whole run r18 on ECO
-round 2.
+sign-off run r11 on run U, which r19 repeated exactly, and stepping B's from
+the whole run r18 on ECO round 2, whose power and IR drop checks were run
+again at 12.0 ns; the release run r19 gave the same figures.
 
 | Target | Limit | Base (r11) | Stepping B (r18) |
 |---|---|---|---|
@@ -78,11 +79,17 @@ both revisions are built by `make handoff` and checked against the layout
 
 Open:
 
-- Stepping B is not signed off yet. Its whole run r18 passed every check
-  but power, because the workload ran at the base's period. The
-  configuration now runs it at 12.0 ns, and the power and IR drop checks
-  then passed alone (144.2 mW, 0.13% and 0.10% of drop). A whole run with
-  that configuration is the release run.
+- Stepping B is not signed off, and release 1.0 is not declared. `make
+  signoff SIGNOFF_FLAGS=--release` from a clean checkout of commit 4c26aa2
+  (r19, 195 minutes) rebuilt the base and both ECO rounds bit for bit, gave
+  SIGNOFF PASS as a release run for the base, passed every own check of both
+  revisions, the views' check and all 13 fault runs, and passed 30 of
+  stepping B's checks, power (144.2 mW), IR drop (0.125%), DRC and LVS
+  included. It failed stepping B's record check, because `runs/signoff.csv`
+  holds no power figure for it: the whole run r18 recorded its figures while
+  its power check failed. Recording that figure (`signoff run
+  signoff/lectoure_dfts_b.toml --only power --record`) and a new release run
+  remain; `signoff/pending` lists the item.
 - Round 1 had only sign-off's slack group (it fails setup by 0.035 ns), not a
   whole run.
 - DRC density is not checked by the block's deck, and the SRAMs are black
