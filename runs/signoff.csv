@@ -25,6 +25,7 @@ lectoure_dfts_b,exceptions,8
 lectoure_dfts_b,hold_slack_ns,0.112885
 lectoure_dfts_b,max_delays_ns,36
 lectoure_dfts_b,period_ns,12
+lectoure_dfts_b,power_mw,144.19
 lectoure_dfts_b,setup_slack_ns,0.088216
 lectoure_dfts_b,synth_cells,70061
 lectoure_dfts_b,timed_endpoints,41102
