@@ -38,6 +38,7 @@ r16    e23e545   eco1 at 12.0 ns      -0.035    -0.265    +0.113      --        
 r17    e23e545   eco2 at 12.0 ns      +0.088    0.00      +0.113      --         --     453 disturbed
 r18    e23e545   whole sign-off, B    +0.088    0.00      +0.113      0          0      44.93% util.
 r19    4c26aa2   release run, both    +0.088    0.00      +0.112      0          0      44.93% util.
+r20    79305fc   release run, both    +0.088    0.00      +0.112      0          0      44.93% util.
 =====  ========  ===================  ========  ========  ==========  =========  =====  ===============
 
 Runs r03 to r08 were made while the clock-tree, routing and repair hooks
@@ -49,22 +50,26 @@ scan outputs gated by ``test_mode``, and is the committed flow's layout.
 Setup and hold of r07, r09 and r11 are sign-off's own figures after
 extraction. Run r12 times U's final database at the stepping B period with
 the flow's timer and the sign-off extraction of r11. Run r13 is ``make
-signoff`` from a clean checkout, which rebuilt run U exactly. Run r14
-breaks run U's standard cells down by the stage that added them. Run r15
-compares the hand-off timing models with flat timing at the ports; its
-slacks are the worst port slacks, setup at ss and hold at ff. Runs r16 and
-r17 are the ECO rounds of stepping B at 12.0 ns, with sign-off's slack
-figures and the cells disturbed against run U. Run r18 is the whole
-sign-off run of round 2, which failed only power and IR drop (the workload
-ran at the base's period). Run r19 is ``make signoff`` of release 1.0 from
-a clean checkout, with both whole runs as release runs; its slacks are
-stepping B's setup and the worse hold of the two. The DRC column is the
-router's count of violations.
+signoff`` from a clean checkout, which rebuilt run U exactly. Run r14 breaks
+run U's standard cells down by the stage that added them. Run r15 compares
+the hand-off timing models with flat timing at the ports; its slacks are the
+worst port slacks, setup at ss and hold at ff. Runs r16 and r17 are the ECO
+rounds of stepping B at 12.0 ns, with sign-off's slack figures and the cells
+disturbed against run U. Run r18 is the whole sign-off run of round 2, which
+failed only power and IR drop (the workload ran at the base's period). Run
+r19 is ``make signoff`` from a clean checkout, with both whole runs as
+release runs, which stepping B failed only on its record check (its power
+figure was not recorded). Run r20 is the same on release 1.0, where both
+levels passed. The slacks of r19 and r20 are stepping B's setup and the
+worse hold of the two. The DRC column is the router's count of violations.
 
 2. Records
 ==========
 
-Each run has a record ``rNN_*.rst`` in this folder. The figures of the
-latest whole sign-off run (r11, run U, SIGNOFF PASS) are kept in
-``signoff.csv``, written by the sign-off command with ``--record``.
-``layout.png`` is the routed layout of run U.
+Each run has a record ``rNN_*.rst`` in this folder. ``signoff.csv`` keeps
+the recorded figures of both levels, written by the sign-off command with
+``--record``: the base's from r11 (run U), and stepping B's from r18 (ECO
+round 2) with its power figure from the power check run again at 12.0 ns
+(r20, section 1). The release run r20 compared both levels with it.
+``layout.png`` is the routed layout of run U, ``layout_b.png`` that of ECO
+round 2.

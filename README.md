@@ -24,8 +24,8 @@ wiring, with 453 cells resized in place.
 
 | Revision | Core clock | AXI clock | Layout | Sign-off |
 |---|---|---|---|---|
-| Base | 12.5 ns (80 MHz) | 25.0 ns | run U, `make gds` | SIGNOFF PASS, whole run r11 (commit 9713b71), repeated from clean checkouts by r13 (535365e) and as a release run by r19 (4c26aa2) |
-| Stepping B | 12.0 ns (83.33 MHz) | 24.0 ns | two timing ECO rounds on run U, `make eco` | not signed off: the release run r19 (commit 4c26aa2) passed 30 checks and failed only the record check, since no power figure is recorded for it (see Status) |
+| Base | 12.5 ns (80 MHz) | 25.0 ns | run U, `make gds` | SIGNOFF PASS, whole run r11 (commit 9713b71), repeated from clean checkouts by r13 (535365e) and as release runs by r19 (4c26aa2) and r20 (79305fc, release 1.0) |
+| Stepping B | 12.0 ns (83.33 MHz) | 24.0 ns | two timing ECO rounds on run U, `make eco` | SIGNOFF PASS, release run r20 (commit 79305fc, release 1.0); the whole run r18 (e23e545) had failed only power, whose workload ran at 12.5 ns |
 
 Both revisions have the same outline, pins, macros and power grid, and the
 same logic: each ECO round's netlist is proved equal to the base's
@@ -35,9 +35,10 @@ same logic: each ECO round's netlist is proved equal to the base's
 
 The table gives each target against the measured result of each revision,
 with the run that produced it. The base's figures come from the whole
-sign-off run r11 on run U, which r19 repeated exactly, and stepping B's from
-the whole run r18 on ECO round 2, whose power and IR drop checks were run
-again at 12.0 ns; the release run r19 gave the same figures.
+sign-off run r11 on run U, which the release runs r19 and r20 repeated
+exactly, and stepping B's from the whole run r18 on ECO round 2, whose power
+and IR drop checks were run again at 12.0 ns; the release run r20 (commit
+79305fc) gave the same figures for both revisions and passed every check.
 
 | Target | Limit | Base (r11) | Stepping B (r18) |
 |---|---|---|---|
@@ -60,6 +61,17 @@ again at 12.0 ns; the release run r19 gave the same figures.
 | Power, workload, typical | none | 140.9 mW at 12.5 ns | 144.2 mW at 12.0 ns (r18, power check run again) |
 | Utilization | 45% | 44.93% | 44.93% |
 
+## Release
+
+Release 1.0 is commit 79305fc. `make signoff SIGNOFF_FLAGS=--release` from a
+clean checkout of that commit (run r20, 164 minutes on this machine) rebuilt
+the base and both ECO rounds bit for bit, gave SIGNOFF PASS as release runs
+at both levels (`lectoure_dfts` at 12.5 ns with 30 checks, `lectoure_dfts_b`
+at 12.0 ns with 31) with an empty pending list, and passed every own check
+of both revisions, the hand-off views' check and all 13 fault runs. Both
+revisions are signed off. The figures in this README come from that commit
+or the runs that it names.
+
 ## Status
 
 Closed: the specification, the reference model and its schedule proof, the
@@ -67,10 +79,11 @@ full RTL (frozen at commit 2d53cef), the testbench with both throughput
 figures, mutants and coverage, the constraints of both modes, the flow from
 synthesis to GDS with a designed clock tree, scan chains and met5 supply
 stripes, and sign-off of the base revision at 12.5 ns (r11, repeated from a
-clean checkout by r13). Stepping B meets 12.0 ns after two ECO rounds (r16,
-r17): round 1 sized the adder chains and delayed the leaf clocks of late
-registers, and round 2 delayed the input unit's clock one and two levels
-above the leaves and sized the crossbar to butterfly paths. Each round's
+clean checkout by r13), and sign-off of stepping B at 12.0 ns (release run
+r20). Stepping B meets 12.0 ns after two ECO rounds (r16, r17): round 1
+sized the adder chains and delayed the leaf clocks of late registers, and
+round 2 delayed the input unit's clock one and two levels above the leaves
+and sized the crossbar to butterfly paths. Each round's
 netlist is equivalent to the base's, the fixed items hold (`make
 check-eco`), and the own checks pass on round 2 (four-state reset check,
 scan shift simulation, floorplan and scan targets). The hand-off views of
@@ -79,17 +92,6 @@ both revisions are built by `make handoff` and checked against the layout
 
 Open:
 
-- Stepping B is not signed off, and release 1.0 is not declared. `make
-  signoff SIGNOFF_FLAGS=--release` from a clean checkout of commit 4c26aa2
-  (r19, 195 minutes) rebuilt the base and both ECO rounds bit for bit, gave
-  SIGNOFF PASS as a release run for the base, passed every own check of both
-  revisions, the views' check and all 13 fault runs, and passed 30 of
-  stepping B's checks, power (144.2 mW), IR drop (0.125%), DRC and LVS
-  included. It failed stepping B's record check, because `runs/signoff.csv`
-  holds no power figure for it: the whole run r18 recorded its figures while
-  its power check failed. Recording that figure (`signoff run
-  signoff/lectoure_dfts_b.toml --only power --record`) and a new release run
-  remain; `signoff/pending` lists the item.
 - Round 1 had only sign-off's slack group (it fails setup by 0.035 ns), not a
   whole run.
 - DRC density is not checked by the block's deck, and the SRAMs are black
