@@ -36,12 +36,12 @@ disturbed count against the base's 105,272 standard cells.
 =====  =============================  ==================  =================  ========  =========  ==============  ======
 Round  Changes                        Setup WNS (ns)      Setup TNS (ns)     Failing   Hold (ns)  Disturbed       Record
 =====  =============================  ==================  =================  ========  =========  ==============  ======
-1      sizing on the adder chains,    -0.344 to -0.035    -15.69 to -0.265   143 to    +0.112 to  174 (0.165%)    r16
-       41 leaf clock inverters one                                           17        +0.113
+1      sizing on the adder chains,    -0.344 to -0.035    -15.69 to -0.265   143 to    +0.112 to  174 (0.165%)    r16,
+       41 leaf clock inverters one                                           17        +0.113                     r21
        size down for useful skew
 2      20 clock tree cells up to two  -0.035 to +0.088    -0.265 to 0        17 to 0   +0.113 to  453 (0.430%)    r17,
-       levels above the leaves one                                                     +0.113                     r18
-       size down, sizing on the
+       levels above the leaves one                                                     +0.113                     r18,
+       size down, sizing on the                                                                                   r20
        crossbar to butterfly paths
 =====  =============================  ==================  =================  ========  =========  ==============  ======
 

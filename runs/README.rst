@@ -39,6 +39,7 @@ r17    e23e545   eco2 at 12.0 ns      +0.088    0.00      +0.113      --        
 r18    e23e545   whole sign-off, B    +0.088    0.00      +0.113      0          0      44.93% util.
 r19    4c26aa2   release run, both    +0.088    0.00      +0.112      0          0      44.93% util.
 r20    79305fc   release run, both    +0.088    0.00      +0.112      0          0      44.93% util.
+r21    2d10904   eco1, whole run      -0.035    -0.265    +0.113      0          0      44.93% util.
 =====  ========  ===================  ========  ========  ==========  =========  =====  ===============
 
 Runs r03 to r08 were made while the clock-tree, routing and repair hooks
@@ -61,7 +62,8 @@ r19 is ``make signoff`` from a clean checkout, with both whole runs as
 release runs, which stepping B failed only on its record check (its power
 figure was not recorded). Run r20 is the same on release 1.0, where both
 levels passed. The slacks of r19 and r20 are stepping B's setup and the
-worse hold of the two. The DRC column is the router's count of violations.
+worse hold of the two. Run r21 is the whole sign-off run of round 1, which
+failed setup as r16 had found. The DRC column is the router's count of violations.
 
 2. Records
 ==========

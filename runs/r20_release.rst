@@ -92,5 +92,5 @@ Coverage, lines / branches         99.85% / 99.47%      99.85% / 99.47%
 The DRC deck checks no density, and the SRAMs are black boxes to DRC and
 LVS; both are left to the chip (integration notes, section 8). SRAM timing
 rests on the macros' typical view at every corner, so slacks through them
-are estimates. Round 1 on its own had no whole run in this release run, which signs
-off the last round only.
+are estimates. The release run signs off the last round only; round 1's
+whole run is r21.

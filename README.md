@@ -92,8 +92,10 @@ both revisions are built by `make handoff` and checked against the layout
 
 Open:
 
-- Round 1 had only sign-off's slack group (it fails setup by 0.035 ns), not a
-  whole run.
+- ECO round 1 is an intermediate round and is not signed off: its whole
+  run r21 failed setup by 0.035 ns on 17 endpoints (and the record check,
+  against round 2's figures), and passed the other 29 checks, DRC and LVS
+  included. Round 2 closed those endpoints.
 - DRC density is not checked by the block's deck, and the SRAMs are black
   boxes to DRC and LVS; both are left to the chip (integration notes,
   section 8).
