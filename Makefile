@@ -46,6 +46,7 @@ export TECH_LEF       := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tle
 all: place
 
 -include tests/tests.mk
+-include flow/power.mk
 
 # ------------------------------------------------------------------------------
 # Synthesis

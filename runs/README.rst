@@ -40,6 +40,7 @@ r18    e23e545   whole sign-off, B    +0.088    0.00      +0.113      0         
 r19    4c26aa2   release run, both    +0.088    0.00      +0.112      0          0      44.93% util.
 r20    79305fc   release run, both    +0.088    0.00      +0.112      0          0      44.93% util.
 r21    2d10904   eco1, whole run      -0.035    -0.265    +0.113      0          0      44.93% util.
+r22    59a4e49   power of release 1.0 --        --        --          --         --     140.9 / 144.2 mW
 =====  ========  ===================  ========  ========  ==========  =========  =====  ===============
 
 Runs r03 to r08 were made while the clock-tree, routing and repair hooks
@@ -63,7 +64,8 @@ release runs, which stepping B failed only on its record check (its power
 figure was not recorded). Run r20 is the same on release 1.0, where both
 levels passed. The slacks of r19 and r20 are stepping B's setup and the
 worse hold of the two. Run r21 is the whole sign-off run of round 1, which
-failed setup as r16 had found. The DRC column is the router's count of violations.
+failed setup as r16 had found. Run r22 divides the power of both revisions of
+release 1.0 by group, unit and SRAM port. The DRC column is the router's count of violations.
 
 2. Records
 ==========
