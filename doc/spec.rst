@@ -221,8 +221,9 @@ is transferred.
 
 Eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros form set A (banks A0 to
 A3) and set B (B0 to B3). One ``sky130_sram_1kbyte_1rw1r_32x256_8`` holds the
-cluster map. Every port of every macro is clocked by ``clk``. A word holds
-one sample in the format of section 3.1.
+cluster map. Every port of every macro is clocked by ``clk`` through a clock
+gate of its own (section 4.1). A word holds one sample in the format of
+section 3.1.
 
 In a bank, port 1 (read only) carries every read and port 0 carries every
 write. A macro registers its address at the rising edge and delivers read
@@ -239,6 +240,68 @@ and the other set has drained or is idle.
 Port 0 of the map RAM serves AXI reads and writes, port 1 serves the mapper.
 A port-0 write to the word that port 1 reads in the same cycle is held for
 one cycle, so the read returns the old entry.
+
+4.1 Port clocks
+---------------
+
+Each macro port is clocked through a ``dfts_clock_gate`` in the RAM wrapper,
+so a port that is not selected draws no clock power. The gate passes a rising
+edge of ``clk`` when, in the cycle before that edge, one of the conditions
+below holds. The gate latches its enable while ``clk`` is low.
+
+==================  ==========================================================
+Condition           Edge that it passes
+==================  ==========================================================
+Select asserted     the edge at which the macro registers the access
+Select asserted     the trailing edge, at which the macro registers the
+one cycle earlier   deselect
+Reset asserted      every edge of the reset
+==================  ==========================================================
+
+The selects are ``wr_en`` and ``rd_en`` of the bank wrapper and ``rw_en`` and
+``rd_en`` of the map wrapper, each the complement of the macro's ``csb``.
+The reset is ``core_rst`` for both bank ports and for map port 1, and
+``axi_rst`` for map port 0, whose logic the AXI reset clears. Each gate opens
+on the reset of its own port only. A one-cycle trail flop per port, without
+reset, holds the select of the previous cycle, so that an access which a
+reset cuts still gets its trailing edge. The test enable of every gate is
+``scan_en``, so every macro clock runs in shift. With ``test_mode`` high and
+``scan_en`` low (capture), the gates follow their enables.
+
+The trailing edge is required by the macro. It registers chip select at the
+rising edge and drives the word line, and on port 0 the write enable, from
+the low phase of its clock AND the registered chip select. A clock that stops
+low after an access would keep the accessed row open until the next edge, and
+a read port could then hold a row open while port 0 writes the same word,
+which the collision rule of section 5.6 forbids. The trailing edge registers
+the deselect, so the clock stops low with the word line off. The macro's
+Verilog model and its Liberty view do not show this behaviour.
+
+A read registered at edge t drives ``dout`` after the falling edge that
+follows, and the capture flop, on the ungated ``clk``, takes it at edge
+t+1, the trailing edge. The output is valid only from that falling edge to
+shortly after the next rising edge that the gate passes. Nothing reads
+``dout`` later, so the stopped clock has no effect on read data. The hold of
+the capture at edge t+1 rests on the macro's output delay after that edge,
+which its timing view does not give.
+
+The selects of the bank ports are flops of the ``clk`` domain (``ram_wr_en``
+and ``ram_rd_en`` of ``dfts_bank_port``). The mapper's ``m_rd_en`` is a flop
+on the mapper's gated clock, whose gate stays open while ``m_rd_en`` is set.
+The select of map port 0 is the map port's ``pending`` flop through the
+same-word hold of section 4. Each enable therefore has a full cycle to reach
+its gate's latch, less the insertion delay from the gate to the macro pin.
+Placement puts each gate beside its macro pin, and the clock tree is built to
+the macro clock pins through the gates. The balance of those pins against
+the flops that drive the macro inputs and capture its read data is given in
+section 10.
+
+A reset opens the gates of the ports that it clears. The first edge of a
+reset can still register an access that was in flight, and the edges after
+it register deselects, so no row is left open once both resets have run
+after power-up. Scan shift and capture leave the memories and the macros'
+registered selects undefined, and the memories must be written again after
+test, with both resets run first.
 
 5. DFT Engine
 =============
@@ -558,8 +621,10 @@ is reported after the reset ends.
 
 Clock gates (``dfts_clock_gate`` around ``sky130_fd_sc_hd__sdlclkp``, test
 enable on ``scan_en``) stop the input unit, the engine datapath with the
-twiddle units, the mapper and the output unit when they are idle. Each gate
-is open while its domain's reset is asserted.
+twiddle units, the mapper and the output unit when they are idle, and each
+SRAM port when it is not selected (section 4.1). Each gate is open while its
+domain's reset is asserted. The design holds 22 gates: four unit gates and
+two for each of the nine macros.
 
 9.2 Scan
 --------

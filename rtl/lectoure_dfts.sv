@@ -259,12 +259,15 @@ module lectoure_dfts
 
   dfts_sram_256x32 u_map_ram (
     .clk      (clk),
+    .scan_en  (scan_en),
+    .rw_rst   (axi_rst),
     .rw_en    (map_ram_en),
     .rw_we    (map_ram_we),
     .rw_wstrb (map_ram_wstrb),
     .rw_addr  (map_ram_addr),
     .rw_wdata (map_ram_wdata),
     .rw_rdata (map_ram_rdata),
+    .rd_rst   (core_rst),
     .rd_en    (m_rd_en),
     .rd_addr  (m_rd_addr),
     .rd_data  (m_rd_data)
@@ -480,6 +483,8 @@ module lectoure_dfts
 
   dfts_sram_512x32 u_bank_a0 (
     .clk     (clk),
+    .rst     (core_rst),
+    .scan_en (scan_en),
     .wr_en   (ram_wr_en[0]),
     .wr_addr (ram_wr_addr[0]),
     .wr_data (ram_wr_data[0]),
@@ -507,6 +512,8 @@ module lectoure_dfts
 
   dfts_sram_512x32 u_bank_a1 (
     .clk     (clk),
+    .rst     (core_rst),
+    .scan_en (scan_en),
     .wr_en   (ram_wr_en[1]),
     .wr_addr (ram_wr_addr[1]),
     .wr_data (ram_wr_data[1]),
@@ -534,6 +541,8 @@ module lectoure_dfts
 
   dfts_sram_512x32 u_bank_a2 (
     .clk     (clk),
+    .rst     (core_rst),
+    .scan_en (scan_en),
     .wr_en   (ram_wr_en[2]),
     .wr_addr (ram_wr_addr[2]),
     .wr_data (ram_wr_data[2]),
@@ -561,6 +570,8 @@ module lectoure_dfts
 
   dfts_sram_512x32 u_bank_a3 (
     .clk     (clk),
+    .rst     (core_rst),
+    .scan_en (scan_en),
     .wr_en   (ram_wr_en[3]),
     .wr_addr (ram_wr_addr[3]),
     .wr_data (ram_wr_data[3]),
@@ -588,6 +599,8 @@ module lectoure_dfts
 
   dfts_sram_512x32 u_bank_b0 (
     .clk     (clk),
+    .rst     (core_rst),
+    .scan_en (scan_en),
     .wr_en   (ram_wr_en[4]),
     .wr_addr (ram_wr_addr[4]),
     .wr_data (ram_wr_data[4]),
@@ -615,6 +628,8 @@ module lectoure_dfts
 
   dfts_sram_512x32 u_bank_b1 (
     .clk     (clk),
+    .rst     (core_rst),
+    .scan_en (scan_en),
     .wr_en   (ram_wr_en[5]),
     .wr_addr (ram_wr_addr[5]),
     .wr_data (ram_wr_data[5]),
@@ -642,6 +657,8 @@ module lectoure_dfts
 
   dfts_sram_512x32 u_bank_b2 (
     .clk     (clk),
+    .rst     (core_rst),
+    .scan_en (scan_en),
     .wr_en   (ram_wr_en[6]),
     .wr_addr (ram_wr_addr[6]),
     .wr_data (ram_wr_data[6]),
@@ -669,6 +686,8 @@ module lectoure_dfts
 
   dfts_sram_512x32 u_bank_b3 (
     .clk     (clk),
+    .rst     (core_rst),
+    .scan_en (scan_en),
     .wr_en   (ram_wr_en[7]),
     .wr_addr (ram_wr_addr[7]),
     .wr_data (ram_wr_data[7]),
