@@ -38,7 +38,8 @@ bench-test:
 test: model-test unit-test xcheck whitebox-test bench-test
 
 # ------------------------------------------------------------------------------
-# Internal-state bench, on the RTL and on the six mutants it stands for
+# Internal-state bench, on the RTL, the six mutants it stands for and its
+# faults
 # ------------------------------------------------------------------------------
 
 WHITEBOX_MUTANTS := 2 12 93 97 106 109
@@ -52,6 +53,10 @@ whitebox-test:
 	done
 	bash tests/expect_fail.sh build/faults/whitebox_late_phase.log "fault late_phase caught" \
 	  bash tests/whitebox/run_whitebox.sh --fault late_phase
+	bash tests/expect_fail.sh build/faults/whitebox_drop_trail.log "port 0 clock missed the trailing edge" \
+	  bash tests/whitebox/run_whitebox.sh --fault drop_trail
+	bash tests/expect_fail.sh build/faults/whitebox_late_gate.log "port 1 clock missed the edge that registers" \
+	  bash tests/whitebox/run_whitebox.sh --fault late_gate
 
 # ------------------------------------------------------------------------------
 # Four-state reset check and scan shift simulation

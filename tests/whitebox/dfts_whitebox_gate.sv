@@ -1,5 +1,5 @@
 // ============================================================================
-// dfts_whitebox_gate.sv  Enable checks at one core clock gate
+// dfts_whitebox_gate.sv  Enable checks at one clock gate
 // ============================================================================
 
 module dfts_whitebox_gate (
@@ -11,22 +11,64 @@ module dfts_whitebox_gate (
   import dfts_tb_pkg::report_error;
   import dfts_whitebox_pkg::*;
 
-  string name;
+  localparam int AXI_RELEASE_CYCLES = 6;
+
+  string      name;
+  gate_kind_e kind;
+  bit         was_idle;
+  bit         was_map_quiet;
+  int         axi_clear_cycles;
 
   initial begin
     name = $sformatf("%m");
+    kind = gate_kind(name);
     gates++;
+    gate_counts[kind]++;
+    was_idle         = 1'b0;
+    was_map_quiet    = 1'b0;
+    axi_clear_cycles = 0;
   end
 
   // The gate latches its enable while clk is low, so the level seen at the
   // falling edge decides whether the next rising edge passes.
   always @(negedge clk) begin
     if (checks_on) begin
-      if (core_reset && enable !== 1'b1)
-        report_error($sformatf("%s: clock gate closed in core reset", name));
-      if (gates_idle && (enable | test_enable) !== 1'b0)
-        report_error($sformatf("%s: clock gate open while the block is idle", name));
+      case (kind)
+
+        // unit gates
+        UNIT_GATE: begin
+          if (core_reset && enable !== 1'b1)
+            report_error($sformatf("%s: clock gate closed in core reset", name));
+          if (gates_idle && (enable | test_enable) !== 1'b0)
+            report_error($sformatf("%s: clock gate open while the block is idle", name));
+        end
+
+        // bank ports and the mapper's map port, closed from the second idle
+        // cycle on, once the trailing edge of the last select has passed
+        BANK_PORT_GATE, MAP_READ_GATE: begin
+          if (core_reset && enable !== 1'b1)
+            report_error($sformatf("%s: port clock gate closed in core reset", name));
+          if (gates_idle && was_idle && (enable | test_enable) !== 1'b0)
+            report_error($sformatf("%s: port clock gate open while the block is idle", name));
+        end
+
+        // Map port 0 follows AXI traffic and the AXI reset alone. The
+        // internal AXI reset ends up to two AXI cycles after the bench's
+        // flag, so the gate is judged closed from three AXI cycles after it.
+        MAP_ACCESS_GATE: begin
+          if (axi_reset && enable !== 1'b1)
+            report_error($sformatf("%s: port clock gate closed in AXI reset", name));
+          if (map_quiet && was_map_quiet && axi_clear_cycles >= AXI_RELEASE_CYCLES &&
+              (enable | test_enable) !== 1'b0)
+            report_error($sformatf("%s: port clock gate open without map traffic", name));
+        end
+
+        default: ;
+      endcase
     end
+    was_idle         = gates_idle;
+    was_map_quiet    = map_quiet;
+    axi_clear_cycles = axi_reset ? 0 : axi_clear_cycles + 1;
   end
 
 endmodule

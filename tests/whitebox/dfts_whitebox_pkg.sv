@@ -33,6 +33,7 @@ package dfts_whitebox_pkg;
 
   int banks       = 0;
   int map_rams    = 0;
+  int port_clocks = 0;
   int gates       = 0;
   int crossbars   = 0;
   int generators  = 0;
@@ -40,7 +41,68 @@ package dfts_whitebox_pkg;
   int multipliers = 0;
 
   // ==========================================================================
-  // Port selections
+  // Clock gates
+  // ==========================================================================
+
+  typedef enum int {
+    UNIT_GATE,
+    BANK_PORT_GATE,
+    MAP_ACCESS_GATE,
+    MAP_READ_GATE
+  } gate_kind_e;
+
+  int gate_counts [4] = '{default: 0};
+
+  function automatic bit contains(string text, string part);
+    for (int start = 0; start + part.len() <= text.len(); start++)
+      if (text.substr(start, start + part.len() - 1) == part)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Gates are told apart by the wrapper instances in their path, which a
+  // flattened netlist keeps in its escaped instance names. A port gate of
+  // any other name counts as a unit gate and fails the attach counts.
+  function automatic gate_kind_e gate_kind(string name);
+    bit port_gate = contains(name, "u_wr_clock_gate") || contains(name, "u_rd_clock_gate") ||
+                    contains(name, "u_rw_clock_gate");
+    if (port_gate && contains(name, "u_map_ram"))
+      return contains(name, "u_rd_clock_gate") ? MAP_READ_GATE : MAP_ACCESS_GATE;
+    if (port_gate && contains(name, "u_bank_"))
+      return BANK_PORT_GATE;
+    return UNIT_GATE;
+  endfunction
+
+  // ==========================================================================
+  // Port clock edges
+  // ==========================================================================
+
+  // edges checked, by port group (bank port 0 and 1, map port 0 and 1) and
+  // by kind (select, trailing, reset)
+  localparam int PORT_GROUPS = 4;
+  localparam int EDGE_KINDS  = 3;
+
+  int port_edges [PORT_GROUPS][EDGE_KINDS] = '{default: '{default: 0}};
+
+  function automatic string port_group_name(int group);
+    case (group)
+      0:       return "bank port 0";
+      1:       return "bank port 1";
+      2:       return "map port 0";
+      default: return "map port 1";
+    endcase
+  endfunction
+
+  function automatic string edge_kind_name(int kind);
+    case (kind)
+      0:       return "select";
+      1:       return "trailing";
+      default: return "reset";
+    endcase
+  endfunction
+
+  // ==========================================================================
+  // Port selection counts
   // ==========================================================================
 
   string bank_names  [8];

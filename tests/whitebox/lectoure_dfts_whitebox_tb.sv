@@ -192,17 +192,35 @@ module lectoure_dfts_whitebox_tb;
 
   // Checkers are bound by module type. The macros and clock gates keep their
   // instances in a flattened netlist as well, while the unit checkers attach
-  // only where the unit hierarchy exists.
+  // only where the unit hierarchy exists. The macro checkers take the
+  // ungated clk of the top, because each port clock stops while its port
+  // is idle.
   bind sky130_sram_2kbyte_1rw1r_32x512_8 dfts_whitebox_sram whitebox (
-    .clk            (clk0),
+    .clk            (lectoure_dfts.clk),
     .write_select_n (csb0),
     .read_select_n  (csb1)
   );
 
   bind sky130_sram_1kbyte_1rw1r_32x256_8 dfts_whitebox_sram #(.MAP_RAM(1'b1)) whitebox (
-    .clk            (clk0),
+    .clk            (lectoure_dfts.clk),
     .write_select_n (csb0),
     .read_select_n  (csb1)
+  );
+
+  bind sky130_sram_2kbyte_1rw1r_32x512_8 dfts_whitebox_port_clock port_clock (
+    .core_clk       (lectoure_dfts.clk),
+    .port0_clk      (clk0),
+    .port1_clk      (clk1),
+    .port0_select_n (csb0),
+    .port1_select_n (csb1)
+  );
+
+  bind sky130_sram_1kbyte_1rw1r_32x256_8 dfts_whitebox_port_clock #(.MAP_RAM(1'b1)) port_clock (
+    .core_clk       (lectoure_dfts.clk),
+    .port0_clk      (clk0),
+    .port1_clk      (clk1),
+    .port0_select_n (csb0),
+    .port1_select_n (csb1)
   );
 
   bind sky130_fd_sc_hd__sdlclkp_1 dfts_whitebox_gate whitebox (
@@ -326,9 +344,15 @@ module lectoure_dfts_whitebox_tb;
 
   task automatic check_attached();
     int units = crossbars + generators + twiddles + multipliers;
-    if (banks != 8 || map_rams != 1 || gates != 4)
-      report_error($sformatf("checkers at %0d banks, %0d map macros and %0d clock gates, not 8, 1 and 4",
-                             banks, map_rams, gates));
+    if (banks != 8 || map_rams != 1 || port_clocks != 9)
+      report_error($sformatf("checkers at %0d banks, %0d map macros and %0d port clock pairs, not 8, 1 and 9",
+                             banks, map_rams, port_clocks));
+    if (gates != 22 || gate_counts[UNIT_GATE] != 4 || gate_counts[BANK_PORT_GATE] != 16 ||
+        gate_counts[MAP_ACCESS_GATE] != 1 || gate_counts[MAP_READ_GATE] != 1)
+      report_error($sformatf({"checkers at %0d clock gates (%0d unit, %0d bank port, %0d map port 0,",
+                              " %0d map port 1), not 22 (4, 16, 1, 1)"}, gates, gate_counts[UNIT_GATE],
+                             gate_counts[BANK_PORT_GATE], gate_counts[MAP_ACCESS_GATE],
+                             gate_counts[MAP_READ_GATE]));
     // The simulator drops a bind to a missing module without a word, so the
     // RTL runs of make whitebox-test ask for the unit checkers by plusarg.
     if (units == 0 && $test$plusargs("require_units"))
@@ -345,6 +369,13 @@ module lectoure_dfts_whitebox_tb;
              reset_cycles, idle_cycles, gate_cycles, products);
     if (reset_cycles == 0 || idle_cycles == 0 || gate_cycles == 0 || (multipliers > 0 && products == 0))
       report_error("a group of checks never applied");
+    for (int group = 0; group < PORT_GROUPS; group++) begin
+      $display("Port clock edges of %s: %0d select, %0d trailing, %0d reset", port_group_name(group),
+               port_edges[group][0], port_edges[group][1], port_edges[group][2]);
+      for (int kind = 0; kind < EDGE_KINDS; kind++)
+        if (port_edges[group][kind] == 0)
+          report_error($sformatf("no %s edge of %s checked", edge_kind_name(kind), port_group_name(group)));
+    end
     $display("Run %s ended at cycle %0d with %0d errors", test_name, cycle, error_count);
     if (error_count == 0)
       $display("BENCH PASS");

@@ -142,8 +142,22 @@ if [ -n "$fault" ]; then
         "$rtl/dfts_ctrl.sv"
       expected=("dfts_ctrl.sv:2")
       ;;
+    drop_trail)
+      # the bank write gate loses the trailing cycle, so port 0 stops with
+      # the deselect unregistered after every write
+      sed -i 's/^  assign wr_clock_enable = rst | wr_en | wr_trail;$/  assign wr_clock_enable = rst | wr_en;/' \
+        "$rtl/dfts_sram_512x32.sv"
+      expected=("dfts_sram_512x32.sv:2")
+      ;;
+    late_gate)
+      # the mapper's map port gate opens only in the trailing cycle, so the
+      # edge that registers each read does not reach the macro
+      sed -i 's/^  assign rd_clock_enable = rd_rst | rd_en | rd_trail;$/  assign rd_clock_enable = rd_rst | rd_trail;/' \
+        "$rtl/dfts_sram_256x32.sv"
+      expected=("dfts_sram_256x32.sv:2")
+      ;;
     *)
-      fail "no fault is defined by the name $fault (late_phase)"
+      fail "no fault is defined by the name $fault (late_phase, drop_trail or late_gate)"
       ;;
   esac
 fi
@@ -172,6 +186,7 @@ bench=(
   tb/dfts_tb_axi.sv
   tests/whitebox/dfts_whitebox_pkg.sv
   tests/whitebox/dfts_whitebox_sram.sv
+  tests/whitebox/dfts_whitebox_port_clock.sv
   tests/whitebox/dfts_whitebox_gate.sv
   tests/whitebox/dfts_whitebox_xbar.sv
   tests/whitebox/dfts_whitebox_agu.sv
