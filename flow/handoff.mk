@@ -143,3 +143,71 @@ check-views-fault-run:
 	$(VIEWS_CHECK_ENV) bash tests/expect_fail.sh $(VIEWS_FAULT_DIR)/arc.log \
 	  '^check_views setup ss_100C_1v60: port in_sof: .* \+[0-9.]+ ps$$' \
 	  $(VIEWS_CHECK) --out $(VIEWS_FAULT_DIR) --fault arc
+
+# ------------------------------------------------------------------------------
+# Skew between the clock pins
+# ------------------------------------------------------------------------------
+
+SKEW_BUDGET_ODB      ?= $(HANDOFF_BASE_ODB)
+SKEW_BUDGET_SPEF_DIR ?= $(PROJECT_DIR)/build/signoff/$(DESIGN)/parasitics
+SKEW_BUDGET_SDC      ?= $(PROJECT_DIR)/constraints/func.sdc
+SKEW_BUDGET_PERIOD   ?= 12.5
+SKEW_BUDGET_NAME     ?= base
+SKEW_BUDGET_THREADS  ?= 2
+SKEW_BUDGET_CORNERS  := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+SKEW_BUDGET_DIR      := $(PROJECT_DIR)/build/skew-budget/$(SKEW_BUDGET_NAME)
+SKEW_BUDGET_FAULT    := $(PROJECT_DIR)/build/skew-budget/fault
+
+.PHONY: clock-skew-budget clock-skew-budget-fault
+
+clock-skew-budget clock-skew-budget-fault: NUM_CORES = $(SKEW_BUDGET_THREADS)
+
+# One corner: $(1) corner, $(2) SPEF, $(3) SDC
+SKEW_BUDGET_RUN = ODB_FILE=$(SKEW_BUDGET_ODB) SPEF_FILE=$(2) SDC_FILE=$(3) CORNER=$(1) \
+  LIB_FILES="$(CELL_LIBS)/sky130_fd_sc_hd__$(1).lib $(SRAM_LIBS)" CORE_PERIOD=$(SKEW_BUDGET_PERIOD) \
+  $(PNR_CMD) $(PROJECT_DIR)/flow/clock_skew_budget.tcl
+
+# The files are checked here rather than made prerequisites, so that make never
+# rebuilds a released database.
+clock-skew-budget:
+	test -f $(SKEW_BUDGET_ODB)
+	mkdir -p $(SKEW_BUDGET_DIR)
+	set -e; for corner in $(SKEW_BUDGET_CORNERS); do \
+	  $(call SKEW_BUDGET_RUN,$$corner,$(SKEW_BUDGET_SPEF_DIR)/$$corner.spef,$(SKEW_BUDGET_SDC)) \
+	    > $(SKEW_BUDGET_DIR)/$$corner.log 2>&1 \
+	    || { tail -n 20 $(SKEW_BUDGET_DIR)/$$corner.log; exit 1; }; \
+	  grep '^clock_skew_budget' $(SKEW_BUDGET_DIR)/$$corner.log; \
+	done
+	set -e; cd $(SKEW_BUDGET_DIR); \
+	{ echo "Database     $(SKEW_BUDGET_ODB)"; \
+	  echo "Parasitics   $(SKEW_BUDGET_SPEF_DIR)"; \
+	  echo "Core period  $(SKEW_BUDGET_PERIOD) ns"; echo; \
+	  printf '%-24s  %-13s  %10s  %10s\n' Direction Corner "Setup (ns)" "Hold (ns)"; \
+	  for direction in 'clk->axi_clk' 'axi_clk->clk' 'functional:clk->axi_clk' 'functional:axi_clk->clk' all; do \
+	    for corner in $(SKEW_BUDGET_CORNERS); do \
+	      awk -v direction="$$direction" -v corner=$$corner \
+	        '$$1 == "clock_skew_budget" && $$3 == direction { slack[$$4] = $$5 } \
+	         END { if (!("setup" in slack) || !("hold" in slack)) exit 1; \
+	               printf "%-24s  %-13s  %10.4f  %10.4f\n", direction, corner, slack["setup"], slack["hold"] }' \
+	        $$corner.log; \
+	    done; \
+	  done; echo; \
+	  printf '%-13s  %18s  %18s\n' Corner "Late axi_clk (ns)" "Early axi_clk (ns)"; \
+	  for corner in $(SKEW_BUDGET_CORNERS); do \
+	    awk '$$1 == "clock_skew_budget" && $$3 == "tolerated" { found = 1; printf "%-13s  %18.4f  %18.4f\n", $$2, $$5, $$7 } \
+	         END { exit !found }' $$corner.log; \
+	  done; } > skew_budget.txt
+	@cat $(SKEW_BUDGET_DIR)/skew_budget.txt
+
+# The same run with its SPEF missing at one corner, and with the two clocks
+# made asynchronous, so that no path joins them. Each must fail.
+clock-skew-budget-fault:
+	mkdir -p $(SKEW_BUDGET_FAULT)
+	bash tests/expect_fail.sh $(SKEW_BUDGET_FAULT)/no_spef.log \
+	  '^Error: .*clock_skew_budget: cannot read .*/missing/ss_100C_1v60\.spef' \
+	  env $(call SKEW_BUDGET_RUN,ss_100C_1v60,$(SKEW_BUDGET_FAULT)/missing/ss_100C_1v60.spef,$(SKEW_BUDGET_SDC))
+	{ cat $(SKEW_BUDGET_SDC); echo 'set_clock_groups -asynchronous -group clk -group axi_clk'; } \
+	  > $(SKEW_BUDGET_FAULT)/asynchronous.sdc
+	bash tests/expect_fail.sh $(SKEW_BUDGET_FAULT)/no_path.log \
+	  '^Error: .*clock_skew_budget: no setup path from clk to axi_clk' \
+	  env $(call SKEW_BUDGET_RUN,ss_100C_1v60,$(SKEW_BUDGET_SPEF_DIR)/ss_100C_1v60.spef,$(SKEW_BUDGET_FAULT)/asynchronous.sdc)
