@@ -98,7 +98,7 @@ ORFS_KEEP = -o $(RESULTS_DIR)/1_2_yosys.v -o $(RESULTS_DIR)/1_2_yosys.sdc
 # Each stage depends on its own hooks, so that a change reruns the flow from
 # the stage that it affects.
 FLOW_CONFIG   := $(PROJECT_DIR)/flow/config.mk
-PLACE_SOURCES := $(addprefix $(PROJECT_DIR)/flow/,macros.tcl tapcell.tcl pins.tcl pdn.tcl \
+PLACE_SOURCES := $(addprefix $(PROJECT_DIR)/flow/,macros.tcl tapcell.tcl pins_fixed.tcl pins_release_1_0.tsv pdn.tcl \
                    pdn_check.tcl scan_swap.tcl scan_stitch.tcl padding.tcl) $(FLOW_CONFIG)
 CTS_SOURCES   := $(addprefix $(PROJECT_DIR)/flow/,padding.tcl cts_repair.tcl) $(FLOW_CONFIG)
 GRT_SOURCES   := $(addprefix $(PROJECT_DIR)/flow/,route_setup.tcl antennas.tcl) $(FLOW_CONFIG)

@@ -55,15 +55,18 @@ export PDN_TCL             = $(PROJECT_DIR)/flow/pdn.tcl
 export POST_PDN_TCL        = $(PROJECT_DIR)/flow/pdn_check.tcl
 export POST_FLOORPLAN_TCL  = $(PROJECT_DIR)/flow/scan_swap.tcl
 
+# Pins are drawn at their release 1.0 shapes and fixed, so the pin placer
+# leaves them.
+export FOOTPRINT_TCL       = $(PROJECT_DIR)/flow/pins_fixed.tcl
+export PIN_TABLE           = $(PROJECT_DIR)/flow/pins_release_1_0.tsv
+
 # ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------
 
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
-export PRE_IO_PLACEMENT_TCL          = $(PROJECT_DIR)/flow/pins.tcl
 
 export PLACE_DENSITY   = 0.40
-export PLACE_PINS_ARGS = -exclude top:* -min_distance 2
 
 # The placer holds the routing demand to 85% of the capacity, so that the tree
 # and the repair buffers still find tracks at the centre of the channel.

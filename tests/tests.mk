@@ -84,6 +84,7 @@ final-checks:
 	bash tests/scan/run_scan.sh $(FINAL_DIR)/6_final.v
 	DEF_FILE=$(FINAL_DIR)/6_final.def CONFIG_FILE=flow/config.mk \
 	  openroad -no_init -no_splash -exit flow/check_floorplan.tcl
+	$(PYTHON_EXE) flow/pin_table.py check $(FINAL_DIR)/6_final.def flow/pins_release_1_0.tsv
 
 # Each own check on a bad input: every one must fail, with its own message.
 # The four-state check loses the reset of out_valid's flop, the scan
@@ -97,6 +98,12 @@ fault-checks:
 	bash tests/expect_fail.sh build/faults/scan.log '^scan: FAIL$$' \
 	  bash tests/scan/run_scan.sh --fault --out build/scan/fault $(FINAL_DIR)/6_final.v
 	$(MAKE) --no-print-directory check-floorplan-fault
+	mkdir -p build/faults
+	sed '/^    - axi_clk + NET/,/PLACED/s/PLACED ( 2154410 242 )/PLACED ( 2154870 242 )/' \
+	  $(FINAL_DIR)/6_final.def > build/faults/moved_pin.def
+	bash tests/expect_fail.sh build/faults/pin_table.log \
+	  'release shape not in the layout: axi_clk' \
+	  $(PYTHON_EXE) flow/pin_table.py check build/faults/moved_pin.def flow/pins_release_1_0.tsv
 
 # Own checks of stepping B's final layout, and its fixed items
 .PHONY: final-checks-b eco-checks
