@@ -185,3 +185,89 @@ anything. The table below gives its cases that held for the plan.
      - ``LANES`` is fixed at 4 and the cell count is a result
        (specification, section 9.3).
      - bench ``test=workload``
+
+3. SRAM Port Clock Gating
+=========================
+
+The clock gates of the SRAM ports (specification, section 4.1) were added
+after RTL freeze to cut the power of deselected ports (run r22). The change
+was reviewed against the requirements and the specification by a reviewer
+who had no part in it, with concrete cases worked cycle by cycle and two
+short simulations of the map RAM wrapper with the kit's models. The table
+below gives each finding. Internal-state bench runs and faults are named as
+in the testbench notes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - 3.1
+     - An AXI reset reaches its first edge where a map-port write is
+       registered. The trail flop is cleared by the same reset, so only the
+       reset term of the gate enable gives the trailing edge. Without that
+       term the port-0 clock stops with the row open and still written. No
+       bench cut an access with a reset.
+     - serious
+     - The trail flops have no reset, so every access gets its trailing edge
+       whatever the reset does. The reset term stays in the enable, to clear
+       the macros' registered selects after power-up.
+     - internal-state bench ``test=reset_cut`` (core reset on bank reads,
+       bank writes and a mapper read, AXI reset on a held map-port write);
+       faults ``reset_trail`` and ``reset_trail_map`` caught
+   * - 3.2
+     - The specification said that the macro's read data holds at the
+       trailing edge and while the clock is stopped. The macro model drives
+       ``dout`` unknown 1 ns after every rising edge that it receives.
+     - minor
+     - Section 4.1 now says that read data is valid from the falling edge to
+       shortly after the next passed rising edge, that the capture flop takes
+       it at that edge, and that the hold of that capture rests on the
+       macro's output delay, which its view does not give.
+     - bench (all runs), sign-off ``gatesim``
+   * - 3.3
+     - The specification named the wrong source for the map port's reset
+       and the mapper's select, said that either reset opens every gate, and
+       promised that no row is left open once a reset has run.
+     - minor
+     - Section 4.1 corrected: ``axi_rst`` clears map port 0, ``m_rd_en`` is
+       a flop on the mapper's gated clock, each gate opens on its own port's
+       reset, and rows are closed once both resets have run.
+     - internal-state bench, port clock checker (reset edges by port)
+   * - 3.4
+     - The gated macro clock pins arrive later than before against the flops
+       that launch their inputs and capture their read data, and the tree
+       builder warns of two register paths that differ by 20 cells.
+     - minor
+     - Timed by sign-off on the routed base and on stepping B (setup, hold,
+       clocks), and the latency figures of the integration notes renewed.
+     - sign-off ``slack`` and ``clocks`` of release 1.1
+   * - 3.5
+     - The read trail flop of each bank and the port-0 trail flop of the map
+       RAM repeat ``read_issued`` and ``issued``.
+     - minor
+     - Kept: the trail flops have no reset (finding 3.1), while the port
+       flops are reset.
+     - none needed
+   * - 3.6
+     - The timing view charges the same clock energy per edge whether a port
+       is selected or not, so the saving is the view's figure.
+     - minor
+     - Power figures that rest on the SRAM views are marked as estimates.
+     - run r22 and the release 1.1 power runs
+   * - 3.7
+     - Scan shift and capture can stop a port clock with a row open.
+     - minor
+     - No logic change: section 4.1 states that the memories are undefined
+       after test and must be written again after both resets.
+     - none (shift behaves as in release 1.0)
+   * - 3.8
+     - The change reopens stepping B, whose ECO rounds started from the
+       release 1.0 base.
+     - minor
+     - The ECO rounds are run again from the release 1.1 base and signed off.
+     - ECO rounds and sign-off of stepping B, release 1.1

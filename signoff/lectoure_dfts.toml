@@ -35,11 +35,12 @@ lef  = "build/lectoure_dfts/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 top       = "lectoure_dfts_whitebox_tb"
 files     = ["tb/dfts_tb_pkg.sv", "tb/dfts_tb_source.sv", "tb/dfts_tb_axi.sv",
              "tests/whitebox/dfts_whitebox_pkg.sv", "tests/whitebox/dfts_whitebox_sram.sv",
-             "tests/whitebox/dfts_whitebox_gate.sv", "tests/whitebox/dfts_whitebox_xbar.sv",
+             "tests/whitebox/dfts_whitebox_gate.sv", "tests/whitebox/dfts_whitebox_port_clock.sv",
+             "tests/whitebox/dfts_whitebox_xbar.sv",
              "tests/whitebox/dfts_whitebox_agu.sv", "tests/whitebox/dfts_whitebox_twiddle.sv",
              "tests/whitebox/dfts_whitebox_product.sv", "tests/whitebox/lectoure_dfts_whitebox_tb.sv"]
 timescale = "1ns/1ps"
-plusargs  = ["+test=stream", "+test=reset_core", "+test=sizes"]
+plusargs  = ["+test=stream", "+test=reset_core", "+test=sizes", "+test=reset_cut"]
 
 # ------------------------------------------------------------------------------
 # Modes

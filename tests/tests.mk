@@ -57,6 +57,10 @@ whitebox-test:
 	  bash tests/whitebox/run_whitebox.sh --fault drop_trail
 	bash tests/expect_fail.sh build/faults/whitebox_late_gate.log "port 1 clock missed the edge that registers" \
 	  bash tests/whitebox/run_whitebox.sh --fault late_gate
+	bash tests/expect_fail.sh build/faults/whitebox_reset_trail.log "u_bank_.*port [01] clock missed the trailing edge" \
+	  bash tests/whitebox/run_whitebox.sh --fault reset_trail
+	bash tests/expect_fail.sh build/faults/whitebox_reset_trail_map.log "u_map_ram.*port 0 clock missed the trailing edge" \
+	  bash tests/whitebox/run_whitebox.sh --fault reset_trail_map
 
 # ------------------------------------------------------------------------------
 # Four-state reset check and scan shift simulation

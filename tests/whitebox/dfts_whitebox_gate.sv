@@ -38,7 +38,8 @@ module dfts_whitebox_gate (
         // unit gates
         UNIT_GATE: begin
           if (core_reset && enable !== 1'b1)
-            report_error($sformatf("%s: clock gate closed in core reset", name));
+            report_repeated("gate closed in core reset",
+                            $sformatf("%s: clock gate closed in core reset", name));
           if (gates_idle && (enable | test_enable) !== 1'b0)
             report_error($sformatf("%s: clock gate open while the block is idle", name));
         end
@@ -47,7 +48,8 @@ module dfts_whitebox_gate (
         // cycle on, once the trailing edge of the last select has passed
         BANK_PORT_GATE, MAP_READ_GATE: begin
           if (core_reset && enable !== 1'b1)
-            report_error($sformatf("%s: port clock gate closed in core reset", name));
+            report_repeated("port gate closed in core reset",
+                            $sformatf("%s: port clock gate closed in core reset", name));
           if (gates_idle && was_idle && (enable | test_enable) !== 1'b0)
             report_error($sformatf("%s: port clock gate open while the block is idle", name));
         end
@@ -57,7 +59,8 @@ module dfts_whitebox_gate (
         // flag, so the gate is judged closed from three AXI cycles after it.
         MAP_ACCESS_GATE: begin
           if (axi_reset && enable !== 1'b1)
-            report_error($sformatf("%s: port clock gate closed in AXI reset", name));
+            report_repeated("port gate closed in AXI reset",
+                            $sformatf("%s: port clock gate closed in AXI reset", name));
           if (map_quiet && was_map_quiet && axi_clear_cycles >= AXI_RELEASE_CYCLES &&
               (enable | test_enable) !== 1'b0)
             report_error($sformatf("%s: port clock gate open without map traffic", name));

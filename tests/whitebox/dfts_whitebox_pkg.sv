@@ -102,6 +102,67 @@ package dfts_whitebox_pkg;
   endfunction
 
   // ==========================================================================
+  // Reset cuts
+  // ==========================================================================
+
+  // Edges at which each reset pin has been sampled low, set by the bench at
+  // the rising edges of the pin's own clock. The internal reset rises at
+  // the second such edge and acts first at the clk edge after it.
+  int core_pin_edges = 0;
+  int axi_pin_edges  = 0;
+
+  typedef enum int {
+    CUT_BANK_WRITE,
+    CUT_BANK_READ,
+    CUT_MAP_READ,
+    CUT_MAP_ACCESS_WRITE,
+    CUT_MAP_ACCESS_READ
+  } cut_kind_e;
+
+  localparam int CUT_KINDS = 5;
+
+  int cuts [CUT_KINDS] = '{default: 0};
+
+  function automatic string cut_kind_name(int kind);
+    case (kind)
+      CUT_BANK_WRITE:       return "bank port 0 writes cut by the core reset";
+      CUT_BANK_READ:        return "bank port 1 reads cut by the core reset";
+      CUT_MAP_READ:         return "map port 1 reads cut by the core reset";
+      CUT_MAP_ACCESS_WRITE: return "map port 0 writes cut by the AXI reset";
+      default:              return "map port 0 reads trailed by the AXI reset";
+    endcase
+  endfunction
+
+  // selects of the last cycle, for the bench to time a reset pin on
+  bit         bank_write_now [8] = '{default: 1'b0};
+  bit         bank_read_now  [8] = '{default: 1'b0};
+  bit         map_read_now   = 1'b0;
+  bit         map_access_now = 1'b0;
+  logic [7:0] map_read_address;
+
+  // ==========================================================================
+  // Repeated errors
+  // ==========================================================================
+
+  // A gate held closed through a reset fails in every cycle of it. Only the
+  // first few errors of such a kind are reported, so that they neither fill
+  // the printed errors nor reach the error limit before later checks run.
+  localparam int KIND_REPORTS = 4;
+
+  int kind_errors [string];
+  int repeated_errors = 0;
+
+  function automatic void report_repeated(string kind, string message);
+    if (!kind_errors.exists(kind))
+      kind_errors[kind] = 0;
+    kind_errors[kind]++;
+    if (kind_errors[kind] <= KIND_REPORTS)
+      dfts_tb_pkg::report_error(message);
+    else
+      repeated_errors++;
+  endfunction
+
+  // ==========================================================================
   // Port selection counts
   // ==========================================================================
 

@@ -81,7 +81,8 @@ module dfts_whitebox_port_clock #(
     if (in_reset[port]) begin
       port_edges[group][2]++;
       if (!rose)
-        report_error($sformatf("%s: port %0d clock missed an edge in reset", name, port));
+        report_repeated("port clock reset edge",
+                        $sformatf("%s: port %0d clock missed an edge in reset", name, port));
     end
   endfunction
 

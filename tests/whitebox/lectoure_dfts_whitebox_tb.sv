@@ -197,14 +197,20 @@ module lectoure_dfts_whitebox_tb;
   // is idle.
   bind sky130_sram_2kbyte_1rw1r_32x512_8 dfts_whitebox_sram whitebox (
     .clk            (lectoure_dfts.clk),
+    .axi_clk        (lectoure_dfts.axi_clk),
     .write_select_n (csb0),
-    .read_select_n  (csb1)
+    .write_enable_n (web0),
+    .read_select_n  (csb1),
+    .read_address   (addr1[7:0])
   );
 
   bind sky130_sram_1kbyte_1rw1r_32x256_8 dfts_whitebox_sram #(.MAP_RAM(1'b1)) whitebox (
     .clk            (lectoure_dfts.clk),
+    .axi_clk        (lectoure_dfts.axi_clk),
     .write_select_n (csb0),
-    .read_select_n  (csb1)
+    .write_enable_n (web0),
+    .read_select_n  (csb1),
+    .read_address   (addr1)
   );
 
   bind sky130_sram_2kbyte_1rw1r_32x512_8 dfts_whitebox_port_clock port_clock (
@@ -295,6 +301,8 @@ module lectoure_dfts_whitebox_tb;
   // The internal reset follows its pin within three edges. The block is idle
   // when every symbol taken has left, nothing is offered and nothing has
   // moved for a few cycles. Right after a reset it must be idle at once.
+  // The AXI master drops its transfer when the AXI reset pin falls, while the
+  // map port may still complete it, so a low pin counts as AXI traffic.
   always @(posedge clk) begin
     core_low_edges = rst_n ? 0 : core_low_edges + 1;
     if (!rst_n) begin
@@ -312,9 +320,10 @@ module lectoure_dfts_whitebox_tb;
 
     quiet = rst_n && !in_valid && !(out_valid && out_ready) && accepted == emitted && source.idle();
     quiet_cycles     = quiet ? quiet_cycles + 1 : 0;
-    axi_quiet_cycles = axi.busy ? 0 : axi_quiet_cycles + 1;
+    axi_quiet_cycles = (axi.busy || !axi_rst_n) ? 0 : axi_quiet_cycles + 1;
 
-    core_reset = core_low_edges >= 3;
+    core_pin_edges = core_low_edges;
+    core_reset     = core_low_edges >= 3;
     if (core_reset)
       checks_on = 1'b1;
     state_idle = quiet_cycles >= (after_reset ? 1 : SETTLE);
@@ -332,7 +341,26 @@ module lectoure_dfts_whitebox_tb;
 
   always @(posedge axi_clk) begin
     axi_low_edges = axi_rst_n ? 0 : axi_low_edges + 1;
-    axi_reset = axi_low_edges >= 3;
+    axi_pin_edges = axi_low_edges;
+    axi_reset     = axi_low_edges >= 3;
+  end
+
+  // Ports that each internal reset holds low from the cycle in which it
+  // rises, sampled in that cycle and in the one before, to show where it rose
+  bit core_ports_before;
+  bit core_ports_after;
+  bit irq_before;
+  bit irq_after;
+
+  always @(negedge clk) begin
+    if (core_low_edges == 1)
+      core_ports_before = in_ready || out_valid;
+    if (core_low_edges == 2)
+      core_ports_after = in_ready || out_valid;
+    if (axi_low_edges == 1 && !axi_clk)
+      irq_before = irq;
+    if (axi_low_edges == 2 && axi_clk)
+      irq_after = irq;
   end
 
   // ==========================================================================
@@ -376,6 +404,8 @@ module lectoure_dfts_whitebox_tb;
         if (port_edges[group][kind] == 0)
           report_error($sformatf("no %s edge of %s checked", edge_kind_name(kind), port_group_name(group)));
     end
+    if (repeated_errors > 0)
+      $display("%0d more errors of kinds already reported were not reported", repeated_errors);
     $display("Run %s ended at cycle %0d with %0d errors", test_name, cycle, error_count);
     if (error_count == 0)
       $display("BENCH PASS");
@@ -450,16 +480,18 @@ module lectoure_dfts_whitebox_tb;
   endtask
 
   // One cluster over the whole band of page 0, which N_RB 100 fills exactly
+  function automatic logic [31:0] band_entry(int block);
+    logic [31:0] entry = MAP_ALLOC;
+    if (block == 0)
+      entry |= MAP_FIRST;
+    if (block == BLOCKS - 1)
+      entry |= MAP_LAST;
+    return entry;
+  endfunction
+
   task automatic program_band();
-    logic [31:0] entry;
-    for (int block = 0; block < BLOCKS; block++) begin
-      entry = MAP_ALLOC;
-      if (block == 0)
-        entry |= MAP_FIRST;
-      if (block == BLOCKS - 1)
-        entry |= MAP_LAST;
-      reg_write(map_reg(0, block), entry);
-    end
+    for (int block = 0; block < BLOCKS; block++)
+      reg_write(map_reg(0, block), band_entry(block));
     reg_write(REG_CTRL, 32'h1);
   endtask
 
@@ -610,6 +642,296 @@ module lectoure_dfts_whitebox_tb;
       report_error($sformatf("%0d sizes sent, not %0d", sizes, SIZES));
   endtask
 
+  // ==========================================================================
+  // Reset cuts
+  // ==========================================================================
+
+  int         cut_counts [CUT_KINDS];
+  int         cut_start  [CUT_KINDS];
+  int         map_write_delay;
+  int         map_read_delay;
+  longint     read_edges     [$];
+  logic [7:0] read_addresses [$];
+
+  initial cut_counts = '{default: 0};
+
+  function automatic void open_cuts();
+    foreach (cut_start[kind])
+      cut_start[kind] = cuts[kind];
+  endfunction
+
+  function automatic void close_cuts(string label, cut_kind_e aim, int other = -1);
+    string list = "";
+    for (int kind = 0; kind < CUT_KINDS; kind++) begin
+      int added = cuts[kind] - cut_start[kind];
+      cut_counts[kind] += added;
+      if (added > 0)
+        list = {list, $sformatf(", %0d %s", added, cut_kind_name(kind))};
+    end
+    $display("%s at cycle %0d%s", label, cycle, list);
+    if (cuts[aim] == cut_start[aim])
+      report_error($sformatf("%s: no %s", label, cut_kind_name(aim)));
+    if (other >= 0 && cuts[other] == cut_start[other])
+      report_error($sformatf("%s: no %s", label, cut_kind_name(other)));
+  endfunction
+
+  function automatic bit any_set(bit flags [8]);
+    foreach (flags[index])
+      if (flags[index])
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Mapper reads of the map RAM, by the edge that registers them. Called
+  // 1 ns after each edge of clk, when the selects of the cycle before are
+  // set.
+  function automatic void track_map_reads();
+    if (!map_read_now)
+      return;
+    read_edges.push_back(cycle);
+    read_addresses.push_back(map_read_address);
+    if (read_edges.size() > 3) begin
+      void'(read_edges.pop_front());
+      void'(read_addresses.pop_front());
+    end
+  endfunction
+
+  // Edges between the last three mapper reads when they are evenly spaced
+  // over consecutive words, else 0
+  function automatic int read_spacing();
+    int spacing;
+    if (read_edges.size() < 3)
+      return 0;
+    spacing = int'(read_edges[1] - read_edges[0]);
+    if (read_edges[2] - read_edges[1] != longint'(spacing) ||
+        read_addresses[1] != read_addresses[0] + 8'd1 || read_addresses[2] != read_addresses[1] + 8'd1)
+      return 0;
+    return spacing;
+  endfunction
+
+  // The pin falls 1 ns after an edge and is sampled low first at the next
+  // one, so the internal core reset acts first at the third edge from now.
+  // The pin stays low for the minimum of four clk cycles.
+  task automatic core_reset_now(string label);
+    open_cuts();
+    core_ports_before = 1'b0;
+    core_ports_after  = 1'b1;
+    rst_n = 1'b0;
+    source.flush();
+    wait_cycles(4);
+    #1;
+    rst_n = 1'b1;
+    if (!core_ports_before || core_ports_after)
+      report_error($sformatf("%s: in_ready and out_valid do not fall at the second edge of the core reset pin",
+                             label));
+  endtask
+
+  // The pin falls 1 ns after an AXI edge, and the internal AXI reset rises
+  // at the second AXI edge from now. The pin stays low for the minimum of
+  // four AXI cycles.
+  task automatic axi_reset_now(string label);
+    open_cuts();
+    irq_before = 1'b0;
+    irq_after  = 1'b1;
+    axi_rst_n  = 1'b0;
+    repeat (4) @(posedge axi_clk);
+    #1;
+    axi_rst_n = 1'b1;
+    if (!irq_before || irq_after)
+      report_error($sformatf("%s: irq does not fall at the second edge of the AXI reset pin", label));
+  endtask
+
+  // Edges from a map window access, started 1 ns after an AXI edge, to its
+  // select at map port 0, with the mapper idle. The reset timing below
+  // needs the select on an AXI edge.
+  task automatic measure_map_delay(bit write, output int delay);
+    logic [31:0] data;
+    logic [1:0]  resp;
+    longint      start;
+    string       access = "read";
+    if (write)
+      access = "write";
+    @(posedge axi_clk);
+    #1;
+    start = cycle;
+    delay = 0;
+    fork
+      if (write) begin
+        reg_write(map_reg(0, 0), band_entry(0));
+      end else begin
+        axi.read(map_reg(0, 0), data, resp);
+        if (resp !== RESP_OKAY || data !== band_entry(0))
+          report_error($sformatf("map read of block 0 answered %h with %b", data, resp));
+      end
+      while (delay == 0) begin
+        @(posedge clk);
+        #1;
+        if (map_access_now)
+          delay = int'(cycle - start);
+      end
+    join
+    $display("Map %s selected %0d edges after the AXI call", access, delay);
+    if (delay % 2 != 0 || delay < 6)
+      fatal($sformatf("map %s selected %0d edges after the AXI call, not on an AXI edge at least 6 edges later",
+                      access, delay));
+  endtask
+
+  // Core reset once bank writes and reads have run for 16 cycles, so that
+  // both are still running when it acts
+  task automatic cut_bank_access(string label);
+    int steady = 0;
+    int waited = 0;
+    while (steady < 16) begin
+      @(posedge clk);
+      #1;
+      steady = (any_set(bank_write_now) && any_set(bank_read_now)) ? steady + 1 : 0;
+      if (++waited > 5000)
+        fatal($sformatf("%s: no steady bank traffic after %0d cycles", label, waited));
+    end
+    core_reset_now(label);
+    close_cuts(label, CUT_BANK_WRITE, CUT_BANK_READ);
+  endtask
+
+  // Core reset acting first at the edge of the next mapper read but one
+  task automatic cut_map_read(string label);
+    int spacing;
+    int waited = 0;
+    read_edges.delete();
+    read_addresses.delete();
+    forever begin
+      @(posedge clk);
+      #1;
+      track_map_reads();
+      spacing = read_spacing();
+      if (spacing > 0 && (cycle + 3 - read_edges[2]) % spacing == 0)
+        break;
+      if (++waited > 5000)
+        fatal($sformatf("%s: no steady mapper reads after %0d cycles", label, waited));
+    end
+    core_reset_now(label);
+    close_cuts(label, CUT_MAP_READ);
+  endtask
+
+  // A map write to the word that the mapper reads at the same edge waits
+  // one edge, which moves its select off the AXI edges to where the AXI
+  // reset acts first. The write is started so that its select meets a
+  // mapper read, and the internal AXI reset rises at that edge.
+  task automatic cut_map_write(string label);
+    longint      target = 0;
+    int          block  = 0;
+    int          spacing;
+    int          waited = 0;
+    logic [1:0]  resp;
+    read_edges.delete();
+    read_addresses.delete();
+    while (target == 0) begin
+      @(posedge clk);
+      #1;
+      track_map_reads();
+      spacing = read_spacing();
+      if (axi_clk && spacing > 0 && (cycle + map_write_delay - read_edges[2]) % spacing == 0) begin
+        target = cycle + map_write_delay;
+        block  = int'(read_addresses[2]) + int'((target - read_edges[2]) / spacing);
+      end
+      if (++waited > 5000)
+        fatal($sformatf("%s: no steady mapper reads after %0d cycles", label, waited));
+    end
+    if (block >= BLOCKS)
+      fatal($sformatf("%s: mapper past the band before the write", label));
+
+    // The reset ends the write, which then has no response.
+    fork
+      axi.write(map_reg(0, block), band_entry(block), resp);
+      begin
+        while (cycle < target - 4) begin
+          @(posedge clk);
+          #1;
+        end
+        axi_reset_now(label);
+      end
+    join
+    close_cuts(label, CUT_MAP_ACCESS_WRITE);
+  endtask
+
+  // A map read is never held, so its select always falls on an AXI edge.
+  // The internal AXI reset rises at that edge and acts first at the read's
+  // trailing edge.
+  task automatic trail_map_read(string label);
+    longint      target;
+    logic [31:0] data;
+    logic [1:0]  resp;
+    @(posedge axi_clk);
+    #1;
+    target = cycle + map_read_delay;
+    fork
+      axi.read(map_reg(0, 1), data, resp);
+      begin
+        while (cycle < target - 4) begin
+          @(posedge clk);
+          #1;
+        end
+        axi_reset_now(label);
+      end
+    join
+    close_cuts(label, CUT_MAP_ACCESS_READ);
+  endtask
+
+  // registers that the AXI reset returns to their defaults
+  task automatic program_after_axi_reset();
+    reg_write(REG_CTRL, 32'h1);
+    reg_write(REG_IRQ_ENABLE, 32'(1 << IRQ_DONE));
+  endtask
+
+  task automatic resume(int symbols, string label);
+    open_window();
+    send_symbol();
+    wait_idle(symbols, 20000, label);
+    close_window(1, label);
+  endtask
+
+  // Each reset is timed from the selects at the macro pins to act first on
+  // an access, and a whole symbol follows it. The first symbol's done event
+  // keeps irq high, which shows where the AXI reset rises.
+  task automatic test_reset_cut();
+    start_up();
+    program_band();
+    reg_write(REG_IRQ_ENABLE, 32'(1 << IRQ_DONE));
+    measure_map_delay(1'b1, map_write_delay);
+    measure_map_delay(1'b0, map_read_delay);
+    resume(1, "first symbol");
+
+    // core reset in pass 1
+    send_symbol();
+    wait_loaded(5000, "bank cut");
+    cut_bank_access("core reset on bank writes and reads");
+    wait_cycles(2 * SETTLE);
+    resume(1, "after the bank cut");
+
+    // core reset in the drain
+    send_symbol();
+    cut_map_read("core reset on a mapper read");
+    wait_cycles(2 * SETTLE);
+    resume(1, "after the mapper read cut");
+
+    // AXI reset in the drain, which completes with its descriptor
+    send_symbol();
+    cut_map_write("AXI reset on a held map write");
+    wait_idle(2, 20000, "drain after the map write cut");
+    program_after_axi_reset();
+    resume(3, "after the map write cut");
+
+    // AXI reset after a map read
+    trail_map_read("AXI reset after a map read");
+    program_after_axi_reset();
+    resume(4, "after the map read trail");
+
+    for (int kind = 0; kind < CUT_KINDS; kind++) begin
+      $display("Reset cuts: %0d %s", cut_counts[kind], cut_kind_name(kind));
+      if (cut_counts[kind] == 0)
+        report_error($sformatf("no %s", cut_kind_name(kind)));
+    end
+  endtask
+
   initial begin
     test_name = "stream";
     void'($value$plusargs("test=%s", test_name));
@@ -619,6 +941,7 @@ module lectoure_dfts_whitebox_tb;
       "stream":     test_stream();
       "reset_core": test_reset_core();
       "sizes":      test_sizes();
+      "reset_cut":  test_reset_cut();
       default:      fatal($sformatf("unknown test %s", test_name));
     endcase
     end_run();

@@ -156,8 +156,28 @@ if [ -n "$fault" ]; then
         "$rtl/dfts_sram_256x32.sv"
       expected=("dfts_sram_256x32.sv:2")
       ;;
+    reset_trail)
+      # the bank trail flops take the core reset and both gates lose their
+      # reset term, so a reset that cuts an access stops the port clock
+      # before its trailing edge
+      sed -i -e "s/^    wr_trail <= wr_en;$/    if (rst) begin\n      wr_trail <= 1${q}b0;\n      rd_trail <= 1${q}b0;\n    end else begin\n      wr_trail <= wr_en;/" \
+             -e 's/^    rd_trail <= rd_en;$/      rd_trail <= rd_en;\n    end/' \
+             -e 's/^  assign wr_clock_enable = rst | wr_en | wr_trail;$/  assign wr_clock_enable = wr_en | wr_trail;/' \
+             -e 's/^  assign rd_clock_enable = rst | rd_en | rd_trail;$/  assign rd_clock_enable = rd_en | rd_trail;/' \
+        "$rtl/dfts_sram_512x32.sv"
+      expected=("dfts_sram_512x32.sv:13")
+      ;;
+    reset_trail_map)
+      # the same in the map RAM, each trail flop taking the reset of its port
+      sed -i -e "s/^    rw_trail <= rw_en;$/    if (rw_rst) begin\n      rw_trail <= 1${q}b0;\n    end else begin\n      rw_trail <= rw_en;\n    end/" \
+             -e "s/^    rd_trail <= rd_en;$/    if (rd_rst) begin\n      rd_trail <= 1${q}b0;\n    end else begin\n      rd_trail <= rd_en;\n    end/" \
+             -e 's/^  assign rw_clock_enable = rw_rst | rw_en | rw_trail;$/  assign rw_clock_enable = rw_en | rw_trail;/' \
+             -e 's/^  assign rd_clock_enable = rd_rst | rd_en | rd_trail;$/  assign rd_clock_enable = rd_en | rd_trail;/' \
+        "$rtl/dfts_sram_256x32.sv"
+      expected=("dfts_sram_256x32.sv:16")
+      ;;
     *)
-      fail "no fault is defined by the name $fault (late_phase, drop_trail or late_gate)"
+      fail "no fault is defined by the name $fault (late_phase, drop_trail, late_gate, reset_trail or reset_trail_map)"
       ;;
   esac
 fi
@@ -221,7 +241,7 @@ $SIM_TWOSTATE --binary --timing -j 4 \
 # ----------------------------------------------------------------------------
 
 # the runs of the bench's sign-off entry
-runs=("+test=stream" "+test=reset_core" "+test=sizes")
+runs=("+test=stream" "+test=reset_core" "+test=sizes" "+test=reset_cut")
 starts=("+verilator+rand+reset+0" "+verilator+rand+reset+1")
 failed=0
 start_time=$SECONDS
@@ -238,7 +258,12 @@ for run in "${runs[@]}"; do
     else
       failed=1
       echo "run_whitebox: $name FAIL (exit $status)"
-      grep -e '^ERROR' -e '%Error' -e 'BENCH FAIL' "$log" | head -5 || true
+      # first error of each kind, told apart by the message without its
+      # time and instance name
+      grep -e '^ERROR' -e '%Error' "$log" \
+        | awk '{ kind = $0; sub(/^ERROR at [^:]*: /, "", kind); sub(/^[^ ]*: /, "", kind);
+                 if (!(kind in seen)) { seen[kind] = 1; print } }' \
+        | head -6 || true
     fi
     grep -e '^NOTE' "$log" | head -1 || true
   done
