@@ -41,6 +41,7 @@ r19    4c26aa2   release run, both    +0.088    0.00      +0.112      0         
 r20    79305fc   release run, both    +0.088    0.00      +0.112      0          0      44.93% util.
 r21    2d10904   eco1, whole run      -0.035    -0.265    +0.113      0          0      44.93% util.
 r22    59a4e49   power of release 1.0 --        --        --          --         --     140.9 / 144.2 mW
+r23    59a4e49   tree and repair      +0.057    0.00      +0.150      11 edges   --     143.2 mW (GRT est.)
 =====  ========  ===================  ========  ========  ==========  =========  =====  ===============
 
 Runs r03 to r08 were made while the clock-tree, routing and repair hooks
@@ -65,7 +66,10 @@ figure was not recorded). Run r20 is the same on release 1.0, where both
 levels passed. The slacks of r19 and r20 are stepping B's setup and the
 worse hold of the two. Run r21 is the whole sign-off run of round 1, which
 failed setup as r16 had found. Run r22 divides the power of both revisions of
-release 1.0 by group, unit and SRAM port. The DRC column is the router's count of violations.
+release 1.0 by group, unit and SRAM port. Run r23 finds why the clock tree runs 15 to 18
+levels deep and which placement repair cells timing or slew needs, by trials
+on the release 1.0 stage databases through global route; its row gives the
+release 1.0 flow at global route. The DRC column is the router's count of violations.
 
 2. Records
 ==========
