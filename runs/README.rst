@@ -42,6 +42,8 @@ r20    79305fc   release run, both    +0.088    0.00      +0.112      0         
 r21    2d10904   eco1, whole run      -0.035    -0.265    +0.113      0          0      44.93% util.
 r22    59a4e49   power of release 1.0 --        --        --          --         --     140.9 / 144.2 mW
 r23    59a4e49   tree and repair      +0.057    0.00      +0.150      11 edges   --     143.2 mW (GRT est.)
+r24    a0015ca   1.1 base, record     +0.323    0.00      +0.119      0          0      45.41% util.
+r24    a0015ca   1.1 eco2, record     +0.049    0.00      +0.119      0          0      45.41% util.
 =====  ========  ===================  ========  ========  ==========  =========  =====  ===============
 
 Runs r03 to r08 were made while the clock-tree, routing and repair hooks
@@ -69,7 +71,9 @@ failed setup as r16 had found. Run r22 divides the power of both revisions of
 release 1.0 by group, unit and SRAM port. Run r23 finds why the clock tree runs 15 to 18
 levels deep and which placement repair cells timing or slew needs, by trials
 on the release 1.0 stage databases through global route; its row gives the
-release 1.0 flow at global route. The DRC column is the router's count of violations.
+release 1.0 flow at global route. Run r24 is release 1.1: the base from the RTL with the SRAM
+port clock gates and stepping B from it by the same ECO scripts, with
+sign-off's record groups run on both with ``--record``. The DRC column is the router's count of violations.
 
 2. Records
 ==========
