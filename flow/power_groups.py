@@ -950,7 +950,7 @@ def render(data, name):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.split("\n")[0])
+    parser = argparse.ArgumentParser(description="Sign-off power of one revision by group, unit and SRAM port")
     parser.add_argument("--run", required=True, help="sign-off output folder of the power check")
     parser.add_argument("--def", dest="def_file", required=True, help="the layout that the run read")
     parser.add_argument("--origin", default=str(DEFAULT_ORIGIN), help="cell-origin lists of r14")

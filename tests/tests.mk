@@ -103,7 +103,7 @@ fault-checks:
 	  bash tests/scan/run_scan.sh --fault --out build/scan/fault $(FINAL_DIR)/6_final.v
 	$(MAKE) --no-print-directory check-floorplan-fault
 	mkdir -p build/faults
-	sed '/^    - axi_clk + NET/,/PLACED/s/PLACED ( 2154410 242 )/PLACED ( 2154870 242 )/' \
+	sed -E '/^    - axi_clk \+ NET/,/(PLACED|FIXED)/s/(PLACED|FIXED) \( 2154410 242 \)/\1 ( 2154870 242 )/' \
 	  $(FINAL_DIR)/6_final.def > build/faults/moved_pin.def
 	bash tests/expect_fail.sh build/faults/pin_table.log \
 	  'release shape not in the layout: axi_clk' \
