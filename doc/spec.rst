@@ -649,8 +649,10 @@ against a limit of 1,560 cycles. The cell count is reported as a result.
 ----------------
 
 The requirement estimated about 38,000 cells. The first synthesis of the full
-RTL gave 70,070 cells (run r01), the signed-off netlist has 70,061, and the
-routed base holds 105,272 standard cells besides taps and fill (run r14). The
+RTL gave 70,070 cells (run r01), the netlist of release 1.0 has 70,061 and
+that of release 1.1 70,014, and the routed base holds 105,272 standard cells
+besides taps and fill in release 1.0 (run r14) and 106,032 in release 1.1
+(run r24). The
 units' trial syntheses of run r01 show where the estimate fell short, as
 listed below. The butterfly computes radix 2, 3 and 5 within each lane, the
 mapper needs eight 16 x 18-bit and four 16 x 17-bit products a beat for its
@@ -784,13 +786,45 @@ two thirds, and 4% of that total would let 6.6% of the cells that carry the
 function change, so a figure with taps is printed for reference only. Antenna
 diodes, tie cells and clock tree cells are counted.
 
-The figures of the base's final layout (run U) are given below.
+The figures of the base's final layout in each release are given below.
 
-=============================================  =========
-Item                                           Instances
-=============================================  =========
-Standard cells (denominator)                   105,272
-Tap cells (not counted)                        69,213
-Fill cells (not counted)                       565,093
-Largest disturbed count within 4.0%            4,210
-=============================================  =========
+=============================================  ===========  ===========
+Item                                           Release 1.0  Release 1.1
+=============================================  ===========  ===========
+Standard cells (denominator)                   105,272      106,032
+Tap cells (not counted)                        69,213       69,213
+Fill cells (not counted)                       565,093      564,142
+Largest disturbed count within 4.0%            4,210        4,241
+=============================================  ===========  ===========
+
+13. Power
+=========
+
+Power is the workload power at the typical corner (tt, 1.80 V, 25 C) from
+the sign-off command's power check, with each SRAM's stated power (7 mW for
+a 512x32 macro, 5 mW for the 256x32) added whatever its activity. The limit
+is 115 mW at both levels. The SRAM figures rest on the macros' typical
+views, which charge one energy for every clock edge whether the port is
+selected or not, so every figure is an estimate. The groups below come from
+``flow/power_groups.py`` on the sign-off power output of each release
+(run r22 for release 1.0, r24 for release 1.1).
+
+==========================================  ======  ======  ======  ======
+Group (mW)                                  1.0     1.0 B   1.1     1.1 B
+==========================================  ======  ======  ======  ======
+SRAM stated power                           61.00   61.00   61.00   61.00
+SRAM clock pins                             38.42   40.02   6.65    6.92
+SRAM, rest of own power                     0.19    0.20    0.19    0.20
+Clock tree cells and clock gates            10.82   11.23   10.60   11.04
+Flops and lockup latches                    12.16   12.67   12.26   12.77
+Data buffers, inverters and delay cells     12.94   13.50   11.94   12.45
+Other logic                                 5.34    5.58    5.58    5.81
+Total                                       140.88  144.19  108.22  110.19
+==========================================  ======  ======  ======  ======
+
+The port clock gates of section 4.1 account for the change of the SRAM clock
+pins. In the workload each bank port is selected in 17.1% of the cycles and
+the map RAM's ports in 0.5% and 1.9%. The remaining levers are the flops on
+ungated clocks (2,397 flops, 7.3 mW in release 1.1, mainly the crossbar,
+the bank ports, the controller and the register file), the depth of the
+clock tree and the buffers of the placement repair (run r23).
