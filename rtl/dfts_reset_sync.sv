@@ -24,6 +24,14 @@ module dfts_reset_sync (
     .data_out (synced_reset)
   );
 
-  assign rst = test_mode ? pin_reset : synced_reset;
+  // The test bypass is a library mux that synthesis keeps. Merged into the
+  // logic behind it, the pin reached that logic by a path that test_mode no
+  // longer blocks, so the asynchronous pin fed flops of the clock directly.
+  sky130_fd_sc_hd__mux2_1 u_bypass (
+    .A0 (synced_reset),
+    .A1 (pin_reset),
+    .S  (test_mode),
+    .X  (rst)
+  );
 
 endmodule
