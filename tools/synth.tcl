@@ -38,6 +38,9 @@ link_design $top
 # Clock gates stay even where synthesis proves their enable constant.
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ *__sdlclkp_*"]
 
+# The reset synchronizers' test bypass muxes stay as cells of their own.
+set_dont_touch [get_cells -hierarchical -filter "ref_name =~ *__mux2_*"]
+
 read_sdc -read_dir $::env(SDC_HELPER_DIR) $::env(SDC_FILE)
 
 # ------------------------------------------------------------------------------
