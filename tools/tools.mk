@@ -92,7 +92,8 @@ define ECO_EQUIV_RUN
 	cp $(ECO_HOME)/base/6_final.v $$dir/in/golden.v; cp $(2) $$dir/in/candidate.v; \
 	cd $$dir && $(EQUIV_EXE) in/golden.v in/candidate.v --top $(DESIGN) $(ECO_EQUIV_LIBS) \
 	  --paired --clock clk --clock axi_clk --threads 4 --wall 1200 \
-	  --report report.json --log eqcheck.log > run.log 2>&1; status=$$?; tail -8 run.log; exit $$status
+	  --report report.json --log eqcheck.log > run.log 2>&1; status=$$?; \
+	  grep -m1 -E "^[A-Z-]+ [(]mode" run.log; tail -8 run.log; exit $$status
 endef
 
 .PHONY: equiv-eco equiv-eco-fault
