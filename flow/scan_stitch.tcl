@@ -54,7 +54,7 @@ proc clock_root {net} {
 }
 
 # The first stage of a synchronizer drives exactly one flop data pin and
-# nothing else. A chain must not end there.
+# nothing else. A chain must not end there, nor pass to a lockup latch.
 proc feeds_one_flop {inst} {
   set net [[$inst findITerm Q] getNet]
   if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
@@ -171,21 +171,23 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   # changes clock as seldom as possible.
   set roots [lsort -unique [lmap flop $part {lindex $flop 1}]]
   set roots [concat [lsearch -all -inline $roots ~*] [lsearch -all -inline -not $roots ~*]]
+  # A run ends at a lockup latch or at the output gate, whose inputs are no
+  # scan pin, so no run may end on the first stage of a synchronizer.
   set members {}
   foreach root $roots {
-    lappend members {*}[lmap flop $part {expr {[lindex $flop 1] eq $root ? $flop : [continue]}}]
-  }
-
-  set end [expr {[llength $members] - 1}]
-  if {[feeds_one_flop [lindex $members $end 0]]} {
-    for {set index [expr {$end - 1}]} {$index >= 0} {incr index -1} {
-      set candidate [lindex $members $index]
-      if {[lindex $candidate 1] eq [lindex $members $end 1] && ![feeds_one_flop [lindex $candidate 0]]} {
-        set members [lreplace $members $index $index]
-        lappend members $candidate
-        break
+    set run [lmap flop $part {expr {[lindex $flop 1] eq $root ? $flop : [continue]}}]
+    set end [expr {[llength $run] - 1}]
+    if {[feeds_one_flop [lindex $run $end 0]]} {
+      for {set index [expr {$end - 1}]} {$index >= 0} {incr index -1} {
+        set candidate [lindex $run $index]
+        if {![feeds_one_flop [lindex $candidate 0]]} {
+          set run [lreplace $run $index $index]
+          lappend run $candidate
+          break
+        }
       }
     }
+    lappend members {*}$run
   }
 
   # Stitch, with a lockup latch wherever the chain passes to another clock.
