@@ -371,9 +371,9 @@ def port_slacks(path):
 
 
 def compare(arguments):
-    """The worst port slack must agree within the bound, and no port may read
-    better at the top than flat by more than the bound. Ports that read worse
-    at the top are listed, since a pessimistic model is safe."""
+    """The worst port slack at the top may not read better than flat by more
+    than the bound, and no port may either. Ports that read worse at the top
+    are listed, since a pessimistic model is safe."""
     findings = Findings(f"check_views {arguments.label}")
     flat = port_slacks(arguments.flat)
     top = port_slacks(arguments.top)
@@ -399,8 +399,13 @@ def compare(arguments):
     worst_difference = (worst_top[3] - worst_flat[2]) * 1000.0
     print(f"{findings.name}: worst slack {worst_flat[2]:.4f} ns flat ({worst_flat[1]}), "
           f"{worst_top[3]:.4f} ns at the top ({worst_top[1]}), {worst_difference:+.1f} ps")
-    if abs(worst_difference) > arguments.bound_ps:
+    # The views give each port's arcs as tables over slew and load, and the
+    # worst port may read worse at the top than flat between their points.
+    # That is safe, so only an optimistic worst slack fails.
+    if worst_difference > arguments.bound_ps:
         findings.add(f"worst slack differs by {worst_difference:+.1f} ps")
+    elif worst_difference < -arguments.bound_ps:
+        print(f"{findings.name}: pessimistic worst slack, {worst_difference:+.1f} ps")
 
     within = 0
     for difference, name, flat_slack, top_slack in sorted(rows):

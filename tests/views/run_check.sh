@@ -80,7 +80,8 @@ done
 # ------------------------------------------------------------------------------
 
 # pin: in_sof moved from the west edge to the north edge of the LEF
-# arc: the slow model asks 50 ps less setup time at in_sof
+# arc: the slow model asks 150 ps less setup time at in_sof, well beyond the
+# port's own difference from flat timing (-44 ps in release 1.1)
 if [ "$fault" = pin ]; then
   lef=$out/${design}_pin_fault.lef
   python3 - "$view.lef" "$lef" <<'EOF'
@@ -103,7 +104,7 @@ start = text.index('pin("in_sof")')
 setup = text.index("timing_type : setup_rising;", start)
 end = re.compile(r"\n {6}\}\n").search(text, setup).end()
 def earlier(match):
-    return ",".join(f"{float(value) - 0.05:.6g}" for value in match.group(1).split(","))
+    return ",".join(f"{float(value) - 0.15:.6g}" for value in match.group(1).split(","))
 shifted = re.sub(r'(?<=")([-\d.,e]+)(?=")', earlier, text[setup:end])
 open(sys.argv[2], "w").write(text[:setup] + shifted + text[end:])
 EOF
