@@ -2,10 +2,10 @@
 # power.mk  Sign-off power of both revisions by group, unit and SRAM port
 # ==============================================================================
 
-# The sign-off power checks of release 1.0 and the layouts that they read
+# The whole sign-off runs of make signoff and the layouts that they read
 POWER_BASE_RUN ?= $(PROJECT_DIR)/build/signoff/$(DESIGN)
 POWER_BASE_DEF ?= $(RESULTS_DIR)/6_final.def
-POWER_B_RUN    ?= $(PROJECT_DIR)/build/eco/power-rec
+POWER_B_RUN    ?= $(PROJECT_DIR)/build/signoff/$(DESIGN)_b
 POWER_B_DEF    ?= $(BUILD_DIR)/results/sky130hd/$(DESIGN)/eco2/6_final.def
 POWER_ORIGIN   ?= $(PROJECT_DIR)/build/cell-origin/lists
 POWER_OUT      ?= $(PROJECT_DIR)/build/power
