@@ -650,8 +650,8 @@ against a limit of 1,560 cycles. The cell count is reported as a result.
 
 The requirement estimated about 38,000 cells. The first synthesis of the full
 RTL gave 70,070 cells (run r01), the netlist of release 1.0 has 70,061 and
-that of release 1.1 70,014, and the routed base holds 105,272 standard cells
-besides taps and fill in release 1.0 (run r14) and 106,032 in release 1.1
+that of release 1.1 72,731, and the routed base holds 105,272 standard cells
+besides taps and fill in release 1.0 (run r14) and 109,137 in release 1.1
 (run r24). The
 units' trial syntheses of run r01 show where the estimate fell short, as
 listed below. The butterfly computes radix 2, 3 and 5 within each lane, the
@@ -791,10 +791,10 @@ The figures of the base's final layout in each release are given below.
 =============================================  ===========  ===========
 Item                                           Release 1.0  Release 1.1
 =============================================  ===========  ===========
-Standard cells (denominator)                   105,272      106,032
+Standard cells (denominator)                   105,272      109,137
 Tap cells (not counted)                        69,213       69,213
-Fill cells (not counted)                       565,093      564,142
-Largest disturbed count within 4.0%            4,210        4,241
+Fill cells (not counted)                       565,093      567,698
+Largest disturbed count within 4.0%            4,210        4,365
 =============================================  ===========  ===========
 
 13. Power
@@ -814,17 +814,17 @@ Group (mW)                                  1.0     1.0 B   1.1     1.1 B
 ==========================================  ======  ======  ======  ======
 SRAM stated power                           61.00   61.00   61.00   61.00
 SRAM clock pins                             38.42   40.02   6.65    6.92
-SRAM, rest of own power                     0.19    0.20    0.19    0.20
-Clock tree cells and clock gates            10.82   11.23   10.60   11.04
-Flops and lockup latches                    12.16   12.67   12.26   12.77
-Data buffers, inverters and delay cells     12.94   13.50   11.94   12.45
-Other logic                                 5.34    5.58    5.58    5.81
-Total                                       140.88  144.19  108.22  110.19
+SRAM, rest of own power                     0.19    0.20    0.20    0.20
+Clock tree cells and clock gates            10.82   11.23   10.82   11.27
+Flops and lockup latches                    12.16   12.67   12.27   12.78
+Data buffers, inverters and delay cells     12.94   13.50   12.21   12.73
+Other logic                                 5.34    5.58    5.66    5.90
+Total                                       140.88  144.19  108.81  110.81
 ==========================================  ======  ======  ======  ======
 
 The port clock gates of section 4.1 account for the change of the SRAM clock
 pins. In the workload each bank port is selected in 17.1% of the cycles and
 the map RAM's ports in 0.5% and 1.9%. The remaining levers are the flops on
-ungated clocks (2,397 flops, 7.3 mW in release 1.1, mainly the crossbar,
+ungated clocks (2,397 flops, 7.3 mW in the release 1.1 base, mainly the crossbar,
 the bank ports, the controller and the register file), the depth of the
 clock tree and the buffers of the placement repair (run r23).

@@ -31,7 +31,7 @@ needed, so ``eco/`` holds no patch.
 
 The rounds of release 1.1 are listed below with sign-off's figures before
 and after each (setup at the slow corner, hold at the fast corner, func mode),
-and the disturbed count against the base's 106,032 standard cells. They run
+and the disturbed count against the base's 109,137 standard cells. They run
 on the release 1.1 base, whose SRAM port clock gates changed the netlist and
 the clock tree, so the rounds start from a new database with the same
 scripts (run r24).
@@ -39,13 +39,16 @@ scripts (run r24).
 =====  =============================  ==================  =================  ========  =========  ==============  ======
 Round  Changes                        Setup WNS (ns)      Setup TNS (ns)     Failing   Hold (ns)  Disturbed       Record
 =====  =============================  ==================  =================  ========  =========  ==============  ======
-1      sizing on the butterfly and    -0.163 to +0.049    -1.175 to 0        22 to 0   +0.119 to  120 (0.113%)    r24
-       crossbar to butterfly paths,                                                    +0.119
-       120 cells, 48 of them moved
-       by legalization
-2      no clock driver left to size,  +0.049 to +0.049    0 to 0             0 to 0    +0.119 to  121 (0.114%)    r24
-       one cell sized                                                                  +0.119
+1      sizing on the butterfly,       -0.244 to +0.059    -4.148 to 0        62 to 0   +0.122 to  251 (0.230%)    r24
+       crossbar to butterfly and                                                       +0.122
+       twiddle paths, 251 cells, 49
+       of them moved by legalization
+2      no clock driver left to size,  +0.059 to +0.076    0 to 0             0 to 0    +0.122 to  255 (0.234%)    r24,
+       eight cells sized                                                               +0.122                     r26
 =====  =============================  ==================  =================  ========  =========  ==============  ======
+
+The setup figures before round 1 are the round script's timing on the base's
+sign-off extraction at 12.0 ns; the others are sign-off's slack group.
 
 The rounds of release 1.0, on the release 1.0 base, are listed below for
 reference, against that base's 105,272 standard cells.

@@ -9,91 +9,91 @@ r24: base and stepping B of release 1.1
 1. Result
 =========
 
-The RTL with the SRAM port clock gates (specification, section 4.1) was taken
-through the whole flow, and stepping B was made again from the new base by
-the unchanged ECO scripts. Sign-off's record groups (bench, size, placement,
-routing, constraints, exceptions, slack and power, with the fixed items and
-goals for stepping B) were run with ``--record`` on both layouts. The power
-goal of at most 115 mW is met at both levels.
+The RTL with the SRAM port clock gates (specification, section 4.1) and the
+kept reset bypass muxes (r25) was taken through the whole flow, and stepping
+B was made again from the new base by the unchanged ECO scripts. Sign-off's
+record groups (bench, size, placement, routing, constraints, exceptions,
+slack and power, with the fixed items and goals for stepping B) were run
+with ``--record`` on both layouts. The power goal of at most 115 mW is met
+at both levels.
 
 =================================  ==============  ==============  ==============  ==============
 Figure                             1.0 base (r11)  1.1 base        1.0 B (r18)     1.1 B
 =================================  ==============  ==============  ==============  ==============
-Power, workload, typical           140.88 mW       108.22 mW       144.19 mW       110.19 mW
-Setup WNS, func, ss                +0.156 ns       +0.323 ns       +0.088 ns       +0.049 ns
-Hold WNS, ff                       +0.112 ns       +0.119 ns       +0.113 ns       +0.119 ns
-Synthesized cells                  70,061          70,014          70,061          70,014
-Placed standard cells              105,272         106,032         105,272         106,032
-Cell area                          949,807 um2     987,054 um2     950,517 um2     987,298 um2
-Wire length                        5.733 m         5.539 m         5.734 m         5.539 m
-Timed / excepted endpoints         41,102 / 8      41,210 / 750    41,102 / 8      41,210 / 750
+Power, workload, typical           140.88 mW       108.81 mW       144.19 mW       110.81 mW
+Setup WNS, func, ss                +0.156 ns       +0.258 ns       +0.088 ns       +0.076 ns
+Hold WNS, ff                       +0.112 ns       +0.122 ns       +0.113 ns       +0.122 ns
+Synthesized cells                  70,061          72,731          70,061          72,731
+Placed standard cells              105,272         109,137         105,272         109,137
+Cell area                          949,807 um2     997,340 um2     950,517 um2     997,666 um2
+Wire length                        5.733 m         5.702 m         5.734 m         5.702 m
+Utilization                        44.93%          45.54%          44.93%          45.54%
 =================================  ==============  ==============  ==============  ==============
 
-The slack and power runs reported::
+The record runs reported::
 
-  base   PASS  slack   36 of 36 items passed, 550 s
-         PASS  power    4 of 4 items passed, 678 s
-         figures: ... power_mw=108.22 period_ns=12.5 setup_slack_ns=0.32328 hold_slack_ns=0.11943
-  B      PASS  frozen   5 of 5 items passed, 404 s
-         PASS  slack   36 of 36 items passed, 579 s
-         figures: ... power_mw=110.19 period_ns=12 setup_slack_ns=0.04901 hold_slack_ns=0.11943
+  base   PASS  slack   36 of 36 items passed
+         PASS  power    4 of 4 items passed, 744 s
+         figures: ... synth_cells=72731 ... power_mw=108.81 period_ns=12.5
+                  setup_slack_ns=0.25779 hold_slack_ns=0.12172 timed_endpoints=41211
+                  exceptions=8 excepted_endpoints=10
+  B      PASS  frozen   5 of 5 items passed, 395 s
+         PASS  slack   36 of 36 items passed, 631 s
+         PASS  power    4 of 4 items passed, 893 s
+         figures: ... power_mw=110.81 period_ns=12 setup_slack_ns=0.076472
+                  hold_slack_ns=0.12172 ... eco_cells_changed=305
 
 2. Base
 =======
 
-The flow is that of release 1.0 with one change: the signal pins are drawn
+The flow is that of release 1.0 with two changes. The signal pins are drawn
 from the table of the release 1.0 layout and fixed at the floorplan, so the
 pin placer leaves them (``flow/pins_fixed.tcl``). A first run without that
 change let the pin placer move 197 pins, which improved setup at global
-route but broke the abstract that the chip is wired to. It was discarded.
-The final layout has the pins, macros (position and orientation) and power
-grid of release 1.0: the pin check passes, and the macro components and the
-whole special-net section of the DEF are identical to release 1.0's.
+route but broke the abstract that the chip is wired to, and was discarded.
+The scan hook keeps a synchronizer's first stage from ending any clock run
+of a chain (r25). The final layout has the pins, macros (position and
+orientation) and power grid of release 1.0: the pin check passes, and the
+macro components and the whole special-net section of the DEF are the same
+as in release 1.0.
 
-Synthesis gave 70,014 cells, 47 fewer than release 1.0, with 9,992
-registers (18 trail flops more). The clock tree holds 1,609 cells against
-1,506, with 22 clock gates. The tree builder reported a path depth of 13 to
-16 on ``clk`` (15 to 18 in release 1.0), a latency of 3.36 to 3.45 ns and a
-warning (``CTS-0935``) that two registers' clock paths differ by 20 cells.
-The flow ended global route at +0.165 ns setup and +0.153 ns hold, and the
-router with no violation. Sign-off's extraction gives +0.323 ns setup at the
-slow corner and +0.119 ns hold at the fast corner.
-
-The excepted endpoints rose from 8 to 750. The exceptions are the same eight
-(the reset ports' bound and hold waiver in each mode). Synthesis merged the
-``test_mode`` bypass of the AXI reset synchronizer into the logic behind it
-(an ``a222oi_1`` on the path from ``axi_rst_n`` to ``irq`` and the AXI
-ready outputs), so that the timer no longer stops the pin at the
-synchronizer in func mode, where ``test_mode`` is held low. The 373 endpoints
-that ``axi_rst_n`` now reaches there are structural only, since the
-equivalence of the final netlist with the RTL (``make equiv-final``) holds
-with those paths as they are, and they meet the one-period bound with 9 ns
-to spare.
+Synthesis gave 72,731 cells, 2,670 more than release 1.0, with 9,992
+registers (18 trail flops more). Its estimate names a path from the AXI
+reset synchronizer through the kept bypass mux to ``s_axi_arready`` as 1.49
+ns short, because a kept ``mux2_1`` drives the whole AXI reset load until
+layout buffers it. Synthesis then spent the extra cells. The layout closed
+that path, and sign-off's extraction gives +0.258 ns setup at the slow
+corner and +0.122 ns hold at the fast corner. The clock tree holds 1,492
+cells and the delay line, with 22 clock gates. The tree builder reported a
+path depth of 14 to 19 on ``clk`` (15 to 18 in release 1.0) and a latency
+of 3.50 to 3.55 ns. The flow ended global route at +0.068 ns setup and
++0.150 ns hold, and the router with no violation.
 
 The origin of the placed cells, by ``flow/cell_origin.tcl`` on the stage
-databases with the extraction of the sign-off slack run, is given below
-against run U (r14).
+databases with the fast extraction of the ECO's sign-off slack run, is given
+below against run U (r14).
 
 ===========================================  ==============  ==============
 Kind, first stage                            Release 1.0     Release 1.1
 ===========================================  ==============  ==============
-Synthesis cells                              65,340          64,980
-Repair cells, global placement               26,360          31,285
+Synthesis cells                              65,340          66,352
+Repair cells, global placement               26,360          31,916
 Setup repair cells, floorplan                608             0
-Setup repair cells, clock tree               7,973           5,116
+Setup repair cells, clock tree               7,973           6,316
 Setup repair cells, global route             748             0
-Design repair buffers                        1,359           2,145
-Clock tree cells (with the delay line)       1,512           1,616
-Hold buffers                                 1,007           506
-Port buffers                                 257             239
-Tie cells, antenna cells, scan gates         108             145
-Total                                        105,272         106,032
+Design repair buffers                        1,359           2,279
+Clock tree cells (with the delay line)       1,512           1,498
+Hold buffers                                 1,007           387
+Port buffers                                 257             242
+Tie cells, antenna cells, scan gates         108             147
+Total                                        105,272         109,137
 ===========================================  ==============  ==============
 
-The repair in timing-driven global placement left 4,925 cells more than in
-release 1.0, and the later setup repairs 4,213 fewer. With the pins fixed
-before placement, the placer met timing at placement with its own repair,
-and the floorplan's setup repair found nothing to do. Run r23 discusses
+The repair in timing-driven global placement left 5,556 cells more than in
+release 1.0, and the later setup repairs 3,013 fewer. With the pins fixed
+before placement the floorplan's setup repair found nothing to do, and the
+placer's own repair carried the setup work. Half of the placer's repair
+cells drive a single load over a median span of 45 um. Run r23 discusses
 these cells.
 
 3. Stepping B
@@ -101,15 +101,14 @@ these cells.
 
 ``make eco`` ran both rounds on the new base with the sign-off extraction of
 each start database. By the round script's timing on that extraction, the
-base at 12.0 ns failed setup by 0.163 ns on 22
-endpoints (TNS -1.175 ns), 17 of them inside the butterfly and three from
-the crossbar to the butterfly. Round 1 sized 120 cells, and legalization
-moved 48 of them, after which sign-off's slack group gave +0.049 ns setup and
-+0.119 ns hold (``build/eco/eco1``). Round 2 found no clock driver to size
-and one endpoint within its margin, and sized one cell. Against the base, 121 of 106,032 standard cells
-(0.114%) are disturbed (``make check-eco``), and no clock tree cell; sign-off
-counts 170, since it takes a cell both resized and moved twice. The last
-round's figures are those of the record run above.
+base at 12.0 ns failed setup by 0.244 ns on 62 endpoints (TNS -4.148 ns):
+32 inside the butterfly, 23 from the crossbar to the butterfly, 6 inside the
+twiddle unit and one in the mapper. Round 1 sized 251 cells, 49 of which
+legalization moved, after which sign-off's slack group gave +0.059 ns setup
+and +0.122 ns hold (``build/eco/eco1``). Round 2 found no clock driver to
+size and sized eight cells. Against the base, 255 of 109,137 standard cells
+(0.234%) are disturbed (``make check-eco``), and no clock tree cell. The
+last round's figures are those of the record run above.
 
 4. Power
 ========
@@ -123,22 +122,20 @@ Group (mW)                                  1.1     1.1 B
 ==========================================  ======  ======
 SRAM stated power                           61.00   61.00
 SRAM clock pins                             6.65    6.92
-SRAM, rest of own power                     0.19    0.20
-Clock tree cells and clock gates            10.60   11.04
-Flops and lockup latches                    12.26   12.77
-Data buffers, inverters and delay cells     11.94   12.45
-Other logic                                 5.58    5.81
-Total                                       108.22  110.19
+SRAM, rest of own power                     0.20    0.20
+Clock tree cells and clock gates            10.82   11.27
+Flops and lockup latches                    12.27   12.78
+Data buffers, inverters and delay cells     12.21   12.73
+Other logic                                 5.66    5.90
+Total                                       108.81  110.81
 ==========================================  ======  ======
 
 5. Skew Budget between the Clocks
 =================================
 
 ``make clock-skew-budget`` on both final databases with the extraction of
-the sign-off slack runs gave a tolerated skew of ``axi_clk`` against ``clk``
-of 0.240 ns late and 0.324 ns early at the fast corner, which binds, on both
-revisions (0.213 and 0.155 ns in release 1.0). The integration notes,
-section 4.1, give every corner.
+the record runs gave the tolerated skew of ``axi_clk`` against ``clk`` that
+the integration notes, section 4.1, list for every corner.
 
 6. Not Run Here
 ===============
