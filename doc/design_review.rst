@@ -241,11 +241,11 @@ in the testbench notes.
    * - 3.4
      - The gated macro clock pins arrive later than before against the flops
        that launch their inputs and capture their read data, and the tree
-       builder warns of two register paths that differ by 20 cells.
+       builder warns of two register paths that differ by 19 or 20 cells.
      - minor
      - Timed by sign-off on the routed base and on stepping B (setup, hold,
        clocks), and the latency figures of the integration notes renewed.
-     - sign-off ``slack`` and ``clocks`` of release 1.1
+     - sign-off ``slack`` and ``clocks`` of release 1.1 (release run r26)
    * - 3.5
      - The read trail flop of each bank and the port-0 trail flop of the map
        RAM repeat ``read_issued`` and ``issued``.
