@@ -26,6 +26,48 @@ repair_design -slew_margin 20
 set_case_analysis 0 [get_ports test_mode]
 
 repair_timing_helper
+
+# ------------------------------------------------------------------------------
+# Port buffers
+# ------------------------------------------------------------------------------
+
+# Every output port that is not tied must be driven by a buffer, which the
+# port buffering of placement gives. The timing repairs after it may take
+# that buffer out, as they did at one scan output, so an output found driven
+# by logic gets a new buffer at the core edge next to its pin.
+set block       [ord::get_db_block]
+set port_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
+set core        [$block getCoreArea]
+set port_count  0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
+    continue
+  }
+  set drivers [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
+  if {[llength $drivers] != 1} {
+    continue
+  }
+  set driver [lindex $drivers 0]
+  if {[regexp {__((clk)?(buf|inv|bufinv|bufbuf)|conb)_} [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set pin_box [$bterm getBBox]
+  set x [expr {min(max([$pin_box xCenter], [$core xMin]), [$core xMax] - 10000)}]
+  set y [expr {min(max([$pin_box yCenter], [$core yMin]), [$core yMax] - 10000)}]
+  set buffer [odb::dbInst_create $block $port_master "port_buffer_$port_count"]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set inner [odb::dbNet_create $block "port_buffer_${port_count}_in"]
+  $driver disconnect
+  $driver connect $inner
+  [$buffer findITerm A] connect $inner
+  [$buffer findITerm X] connect $net
+  utl::info FLW 541 "port [$bterm getName]: buffer port_buffer_$port_count after [[$driver getInst] getName]"
+  incr port_count
+}
+global_connect
+
 detailed_placement
 global_route -end_incremental
 
