@@ -42,7 +42,7 @@ test: model-test unit-test xcheck whitebox-test bench-test
 # faults
 # ------------------------------------------------------------------------------
 
-WHITEBOX_MUTANTS := 2 12 93 97 106 109
+WHITEBOX_MUTANTS := 2 12 93 97 107 110
 
 .PHONY: whitebox-test
 whitebox-test:

@@ -115,19 +115,19 @@ if [ -n "$mutant" ]; then
     end' "$rtl/dfts_twiddle.sv"
       expected=("dfts_twiddle.sv:7")
       ;;
-    106)
+    107)
       # lane_mapper is 1 in every cycle, reset or not
       sed -i -e "s/^      lane_mapper <= 1${q}b0;$/      lane_mapper <= 1${q}b1;/" \
              -e "s/^      lane_mapper <= tag_valid\[3\] && read_tag\[3\].mapper;$/      lane_mapper <= 1${q}b1;/" \
              "$rtl/dfts_xbar.sv"
       expected=("dfts_xbar.sv:4")
       ;;
-    109)
+    110)
       sed -i "331s/^    end else if (engine_tail != 3${q}d0) begin$/    end else if (1${q}b0) begin/" "$rtl/dfts_ctrl.sv"
       expected=("dfts_ctrl.sv:2")
       ;;
     *)
-      fail "no change is defined for mutant $mutant (2, 12, 93, 97, 106 or 109)"
+      fail "no change is defined for mutant $mutant (2, 12, 93, 97, 107 or 110)"
       ;;
   esac
 fi
