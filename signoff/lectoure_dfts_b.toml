@@ -44,7 +44,7 @@ workload = "test=workload +period_ns=12.0"
 figure = "period_ns"
 max    = 12.0
 
-# 4% of the base's 109,137 standard-cell instances, with taps, fill and decap
+# 4% of the base's 109,133 standard-cell instances, with taps, fill and decap
 # left out.
 # A cell both resized and moved counts twice here; the own count takes it once.
 [[goal]]
