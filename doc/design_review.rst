@@ -245,7 +245,7 @@ in the testbench notes.
      - minor
      - Timed by sign-off on the routed base and on stepping B (setup, hold,
        clocks), and the latency figures of the integration notes renewed.
-     - sign-off ``slack`` and ``clocks`` of release 1.1 (release run r26)
+     - sign-off ``slack`` and ``clocks`` of release 1.1 (release run r27)
    * - 3.5
      - The read trail flop of each bank and the port-0 trail flop of the map
        RAM repeat ``read_issued`` and ``issued``.

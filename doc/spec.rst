@@ -651,7 +651,7 @@ against a limit of 1,560 cycles. The cell count is reported as a result.
 The requirement estimated about 38,000 cells. The first synthesis of the full
 RTL gave 70,070 cells (run r01), the netlist of release 1.0 has 70,061 and
 that of release 1.1 72,731, and the routed base holds 105,272 standard cells
-besides taps and fill in release 1.0 (run r14) and 109,137 in release 1.1
+besides taps and fill in release 1.0 (run r14) and 109,133 in release 1.1
 (run r24). The
 units' trial syntheses of run r01 show where the estimate fell short, as
 listed below. The butterfly computes radix 2, 3 and 5 within each lane, the
@@ -791,9 +791,9 @@ The figures of the base's final layout in each release are given below.
 =============================================  ===========  ===========
 Item                                           Release 1.0  Release 1.1
 =============================================  ===========  ===========
-Standard cells (denominator)                   105,272      109,137
+Standard cells (denominator)                   105,272      109,133
 Tap cells (not counted)                        69,213       69,213
-Fill cells (not counted)                       565,093      567,698
+Fill cells (not counted)                       565,093      567,702
 Largest disturbed count within 4.0%            4,210        4,365
 =============================================  ===========  ===========
 
@@ -815,7 +815,7 @@ Group (mW)                                  1.0     1.0 B   1.1     1.1 B
 SRAM stated power                           61.00   61.00   61.00   61.00
 SRAM clock pins                             38.42   40.02   6.65    6.92
 SRAM, rest of own power                     0.19    0.20    0.20    0.20
-Clock tree cells and clock gates            10.82   11.23   10.82   11.27
+Clock tree cells and clock gates            10.82   11.23   10.82   11.28
 Flops and lockup latches                    12.16   12.67   12.27   12.78
 Data buffers, inverters and delay cells     12.94   13.50   12.21   12.73
 Other logic                                 5.34    5.58    5.66    5.90

@@ -31,7 +31,7 @@ needed, so ``eco/`` holds no patch.
 
 The rounds of release 1.1 are listed below with sign-off's figures before
 and after each (setup at the slow corner, hold at the fast corner, func mode),
-and the disturbed count against the base's 109,137 standard cells. They run
+and the disturbed count against the base's 109,133 standard cells. They run
 on the release 1.1 base, whose SRAM port clock gates changed the netlist and
 the clock tree, so the rounds start from a new database with the same
 scripts (run r24).
@@ -39,12 +39,12 @@ scripts (run r24).
 =====  =============================  ==================  =================  ========  =========  ==============  ======
 Round  Changes                        Setup WNS (ns)      Setup TNS (ns)     Failing   Hold (ns)  Disturbed       Record
 =====  =============================  ==================  =================  ========  =========  ==============  ======
-1      sizing on the butterfly,       -0.244 to +0.059    -4.148 to 0        62 to 0   +0.122 to  251 (0.230%)    r24
-       crossbar to butterfly and                                                       +0.122
-       twiddle paths, 251 cells, 49
+1      sizing on the butterfly,       -0.251 to +0.055    -3.975 to 0        59 to 0   +0.123 to  273 (0.250%)    r24
+       crossbar to butterfly and                                                       +0.123
+       twiddle paths, 273 cells, 62
        of them moved by legalization
-2      no clock driver left to size,  +0.059 to +0.076    0 to 0             0 to 0    +0.122 to  255 (0.234%)    r24,
-       eight cells sized                                                               +0.122                     r26
+2      no clock driver left to size,  +0.055 to +0.070    0 to 0             0 to 0    +0.123 to  276 (0.253%)    r24,
+       three cells sized                                                               +0.123                     r27
 =====  =============================  ==================  =================  ========  =========  ==============  ======
 
 The setup figures before round 1 are the round script's timing on the base's

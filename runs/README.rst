@@ -40,10 +40,12 @@ r18    e23e545   whole sign-off, B    +0.088    0.00      +0.113      0         
 r19    4c26aa2   release run, both    +0.088    0.00      +0.112      0          0      44.93% util.
 r20    79305fc   release run, both    +0.088    0.00      +0.112      0          0      44.93% util.
 r21    2d10904   eco1, whole run      -0.035    -0.265    +0.113      0          0      44.93% util.
-r22    59a4e49   power of release 1.0 --        --        --          --         --     140.9 / 144.2 mW
+r22    59a4e49   1.0 power split      --        --        --          --         --     140.9 / 144.2 mW
 r23    59a4e49   tree and repair      +0.057    0.00      +0.150      11 edges   --     143.2 mW (GRT est.)
-r24    a0015ca   1.1 base, record     +0.323    0.00      +0.119      0          0      45.41% util.
-r24    a0015ca   1.1 eco2, record     +0.049    0.00      +0.119      0          0      45.41% util.
+r24    5bcfe0e   1.1 base, record     +0.251    0.00      +0.123      0          0      45.54% util.
+r24    5bcfe0e   1.1 eco2, record     +0.070    0.00      +0.123      0          0      45.54% util.
+r25    b3d6784   release, stopped     --        --        --          --         --     crossings fail
+r26    38cb4d2   release, stopped     --        --        --          --         --     electrical fail
 =====  ========  ===================  ========  ========  ==========  =========  =====  ===============
 
 Runs r03 to r08 were made while the clock-tree, routing and repair hooks
@@ -73,7 +75,9 @@ levels deep and which placement repair cells timing or slew needs, by trials
 on the release 1.0 stage databases through global route; its row gives the
 release 1.0 flow at global route. Run r24 is release 1.1: the base from the RTL with the SRAM
 port clock gates and stepping B from it by the same ECO scripts, with
-sign-off's record groups run on both with ``--record``. The DRC column is the router's count of violations.
+sign-off's record groups run on both with ``--record``. Runs r25 and r26 are release runs of release 1.1 that were
+stopped, the first on the reset crossing check and the second on the
+port buffer item of the electrical check, with the fixes that followed. The DRC column is the router's count of violations.
 
 2. Records
 ==========

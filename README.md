@@ -11,101 +11,120 @@ interrupt, targeted at 80 MHz (base revision) and 83.33 MHz (stepping B).
 
 ![Routed layout of the base revision](runs/layout.png)
 
-The base revision, run U (commit 9713b71): set A along the north edge, set B
-along the south edge, the engine in the channel between them, the map RAM in
-the south-east.
+The base revision of release 1.1 (commit 5bcfe0e, run r24): set A along the
+north edge, set B along the south edge, the engine in the channel between
+them, the map RAM in the south-east.
 
 ![Routed layout of stepping B](runs/layout_b.png)
 
-Stepping B, ECO round 2 on run U (commit e23e545): the same placement and
-wiring, with 453 cells resized in place.
+Stepping B of release 1.1, ECO round 2 on that base: the same placement and
+wiring, with 276 cells resized in place.
 
-## Revisions
+## Releases
 
-| Revision | Core clock | AXI clock | Layout | Sign-off |
+Two releases are kept, each with both revisions. Release 1.1 adds a clock
+gate to every SRAM port, so that a deselected port draws no clock power, and
+holds every pin, the outline, the macros and the power grid of release 1.0.
+The logic at the ports is the same in both.
+
+| Release | Commit | Revision | Core clock | Sign-off |
 |---|---|---|---|---|
-| Base | 12.5 ns (80 MHz) | 25.0 ns | run U, `make gds` | SIGNOFF PASS, whole run r11 (commit 9713b71), repeated from clean checkouts by r13 (535365e) and as release runs by r19 (4c26aa2) and r20 (79305fc, release 1.0) |
-| Stepping B | 12.0 ns (83.33 MHz) | 24.0 ns | two timing ECO rounds on run U, `make eco` | SIGNOFF PASS, release run r20 (commit 79305fc, release 1.0); the whole run r18 (e23e545) had failed only power, whose workload ran at 12.5 ns |
+| 1.0 | 79305fc | Base | 12.5 ns (80 MHz) | SIGNOFF PASS, release run r20 |
+| 1.0 | 79305fc | Stepping B | 12.0 ns (83.33 MHz) | SIGNOFF PASS, release run r20 |
+| 1.1 | 5bcfe0e | Base | 12.5 ns (80 MHz) | not yet signed off: record groups pass (r24), whole release run r27 not finished |
+| 1.1 | 5bcfe0e | Stepping B | 12.0 ns (83.33 MHz) | not yet signed off: record groups pass (r24), whole release run r27 not finished |
 
-Both revisions have the same outline, pins, macros and power grid, and the
-same logic: each ECO round's netlist is proved equal to the base's
-(`make equiv-eco`).
+Release 1.0 is rebuilt from commit 79305fc (`git checkout 79305fc && make
+signoff`), whose release run r20 took 164 minutes. Release 1.1 is the
+current flow: `make signoff SIGNOFF_FLAGS=--release` from a clean checkout
+of commit 5bcfe0e is run r27, which had not finished when these figures
+were written, so release 1.1 is not yet declared. Two earlier release runs
+of release 1.1 were stopped on a failed check (r25: reset crossing, r26: an
+output port without a buffer) and the causes were fixed; on the layouts of
+5bcfe0e sign-off's record groups pass at both levels (r24) and every own
+check passes (`make own-checks`). In each release the AXI clock is half
+the core clock, and each ECO round's netlist is proved
+equal to the base's (`make equiv-eco`).
 
 ## Targets and results
 
-The table gives each target against the measured result of each revision,
-with the run that produced it. The base's figures come from the whole
-sign-off run r11 on run U, which the release runs r19 and r20 repeated
-exactly, and stepping B's from the whole run r18 on ECO round 2, whose power
-and IR drop checks were run again at 12.0 ns; the release run r20 (commit
-79305fc) gave the same figures for both revisions and passed every check.
+The table gives each target against the measured result of each revision in
+both releases. Release 1.0's figures come from the whole runs r11 (base) and
+r18 (stepping B, power and IR drop run again at 12.0 ns), which release run
+r20 repeated. Release 1.1's come from the record groups of r24 (commit
+5bcfe0e), and the figures that need the whole run are marked r27.
+Power rests on the SRAMs' typical views and stated power, so it is an
+estimate.
 
-| Target | Limit | Base (r11) | Stepping B (r18) |
-|---|---|---|---|
-| Latency of a 1,200-point symbol | 1,560 cycles | 1,532 cycles, on RTL and both netlists | 1,532 cycles, on RTL and both netlists |
-| Symbol interval, never-idle source | 5,700 cycles | 1,828 cycles | 1,828 cycles |
-| Bit-exact output, all 34 sizes | model | pass | pass |
-| Mutants caught (all / control) | 85% / 70% | 93% / 80% by the testbench; 100% / 85% with the internal-state bench | same RTL and benches |
-| Coverage (lines / branches) | 90% / 90% | 99.85% / 99.47% | same RTL and benches |
-| Synthesized cells | about 38,000 planned; sign-off ceiling 114,000 (1.5 x 76,000) | 70,061 (the unit split of r01 is in the specification, section 9.4) | the base's netlist |
-| Standard cells after layout | none | 105,272 (r14) | 105,272, 453 resized (0.43%) |
-| Disturbed cells, ECO | 4% of 105,272 | -- | 453 (0.430%), `make check-eco` |
-| Setup, func, ss 100 C | slack >= 0 | +0.156 ns at 12.5 ns | +0.088 ns at 12.0 ns |
-| Hold, ff -40 C | slack >= 0 | +0.112 ns | +0.113 ns |
-| Setup, shift, 40 ns | slack >= 0 | +15.21 ns | +15.21 ns |
-| Clock-pin slew at typical | 150 ps | 90 ps | 127 ps |
-| Port register skew (clk / axi_clk), worst corner | 0.5 / 0.75 ns | 0.160 / 0.057 ns | 0.164 / 0.057 ns |
-| Static IR drop (VDD / VSS) | 3% | 0.12% / 0.10%, fed at the met5 pins | 0.13% / 0.10% (r18, power and IR drop checks run again) |
-| Router DRC / antenna | 0 | 0 / 0 | 0 / 0 |
-| DRC (kit deck) / LVS | clean | clean / pass | clean / pass |
-| Power, workload, typical | none | 140.9 mW at 12.5 ns | 144.2 mW at 12.0 ns (r18, power check run again) |
-| Utilization | 45% | 44.93% | 44.93% |
+| Target | Limit | 1.0 base | 1.0 stepping B | 1.1 base | 1.1 stepping B |
+|---|---|---|---|---|---|
+| Latency of a 1,200-point symbol | 1,560 cycles | 1,532 | 1,532 | 1,532 | 1,532 |
+| Symbol interval, never-idle source | 5,700 cycles | 1,828 | 1,828 | 1,828 | 1,828 |
+| Power, workload, typical | 115 mW (1.1) | 140.9 mW | 144.2 mW | 108.8 mW | 110.8 mW |
+| of which SRAM stated / SRAM clock pins | none | 61.0 / 38.4 | 61.0 / 40.0 | 61.0 / 6.7 | 61.0 / 6.9 |
+| of which clock tree / flops / data buffers / other logic | none | 10.8 / 12.2 / 12.9 / 5.3 | 11.2 / 12.7 / 13.5 / 5.6 | 10.8 / 12.3 / 12.2 / 5.7 | 11.3 / 12.8 / 12.7 / 5.9 |
+| Setup, func, ss 100 C | slack >= 0 | +0.156 ns | +0.088 ns | +0.251 ns | +0.070 ns |
+| Hold, ff -40 C | slack >= 0 | +0.112 ns | +0.113 ns | +0.123 ns | +0.123 ns |
+| Static IR drop (VDD / VSS) | 3% | 0.12% / 0.10% | 0.13% / 0.10% | r27 | r27 |
+| Synthesized cells | about 38,000 planned; sign-off ceiling 114,000 | 70,061 | 70,061 | 72,731 | 72,731 |
+| Standard cells after layout | none | 105,272 | 105,272 | 109,133 | 109,133 |
+| Disturbed cells, ECO | 4% of the base | -- | 453 (0.430%) | -- | 276 (0.253%) |
+| Clock gates | none | 4 | 4 | 22 | 22 |
+| Mutants caught by the testbench (all / control) | 85% / 70% | 93% / 80% | same | 93% / 80% (r26) | same |
+| Coverage by the testbench (lines / branches) | 90% / 90% | 99.85% / 99.47% | same | r27 | same |
+| Router DRC / antenna, DRC (kit deck) / LVS | clean | clean | clean | 0 / 0, r27 | 0 / 0, r27 |
+| Utilization | 45% | 44.93% | 44.93% | 45.54% | 45.54% |
 
-## Release
-
-Release 1.0 is commit 79305fc. `make signoff SIGNOFF_FLAGS=--release` from a
-clean checkout of that commit (run r20, 164 minutes on this machine) rebuilt
-the base and both ECO rounds bit for bit, gave SIGNOFF PASS as release runs
-at both levels (`lectoure_dfts` at 12.5 ns with 30 checks, `lectoure_dfts_b`
-at 12.0 ns with 31) with an empty pending list, and passed every own check
-of both revisions, the hand-off views' check and all 13 fault runs. Both
-revisions are signed off. The figures in this README come from that commit
-or the runs that it names.
+The power groups are those of `flow/power_groups.py` (runs r22 and r24,
+specification section 13). The tolerated skew between the `clk` and
+`axi_clk` pins is 0.21 ns late and 0.15 ns early in release 1.0, and 0.22 ns
+late and 0.22 ns early in release 1.1 (integration notes, section 4.1).
 
 ## Status
 
 Closed: the specification, the reference model and its schedule proof, the
-full RTL (frozen at commit 2d53cef), the testbench with both throughput
-figures, mutants and coverage, the constraints of both modes, the flow from
-synthesis to GDS with a designed clock tree, scan chains and met5 supply
-stripes, and sign-off of the base revision at 12.5 ns (r11, repeated from a
-clean checkout by r13), and sign-off of stepping B at 12.0 ns (release run
-r20). Stepping B meets 12.0 ns after two ECO rounds (r16, r17): round 1
-sized the adder chains and delayed the leaf clocks of late registers, and
-round 2 delayed the input unit's clock one and two levels above the leaves
-and sized the crossbar to butterfly paths. Each round's
-netlist is equivalent to the base's, the fixed items hold (`make
-check-eco`), and the own checks pass on round 2 (four-state reset check,
-scan shift simulation, floorplan and scan targets). The hand-off views of
-both revisions are built by `make handoff` and checked against the layout
-(r15).
+RTL with its testbench, mutants and coverage, the constraints of both modes,
+the flow from synthesis to GDS with a designed clock tree, scan chains and
+met5 supply stripes, the ECO rounds of stepping B, and release 1.0. In
+release 1.1 every SRAM port has a clock gate that passes the edges of its
+selects, the trailing edge after each and the edges of its reset
+(specification, section 4.1). The change was reviewed (design review,
+section 3), and the internal-state bench checks every gate at every edge,
+with reset cuts and four fault runs. The signal pins are drawn from a table
+of the release 1.0 layout and checked against it (`make final-checks`).
 
 Open:
 
-- ECO round 1 is an intermediate round and is not signed off: its whole
-  run r21 failed setup by 0.035 ns on 17 endpoints (and the record check,
-  against round 2's figures), and passed the other 29 checks, DRC and LVS
-  included. Round 2 closed those endpoints.
+- The flops on ungated clocks (2,397 flops, 7.3 mW in release 1.1: the
+  crossbar, the bank ports, the map port, the controller and the register
+  file) have no clock gates yet. They are the largest lever left, about
+  5 mW by r22's reading.
+- The clock tree is balanced to the mapper and output branches and runs 14
+  to 19 levels deep in release 1.1. Wider sink clusters saved about 1 mW and 0.3 ns of
+  latency in trials on release 1.0 (r23) and are not yet in the flow. No
+  setting of the placement repair saved power without losing setup (r23).
+- ECO round 1 of release 1.0 is an intermediate round and is not signed off
+  (r21). The rounds of release 1.1 had sign-off's slack group each, and the
+  last one its record groups and the release run r27; round 1 of release
+  1.1 had no whole run of its own.
 - DRC density is not checked by the block's deck, and the SRAMs are black
   boxes to DRC and LVS; both are left to the chip (integration notes,
   section 8).
 - The sign-off command's comparison of the netlists with the RTL rests
-  partly on random simulation (1,106 of 30,827 compare points); the
-  project's own equivalence job (`make equiv-final`) proves the base's final
-  netlist equal to the RTL, with `scan_en` held at 0.
-- Mutants 93, 97 and 106 survive the sign-off command's mutant check; the
-  testbench notes (section 7) show that none of them changes a value that a
-  port or a register read can see.
+  partly on random simulation; the project's own equivalence job (`make
+  equiv-final`) proves the base's final netlist equal to the RTL, with
+  `scan_en` held at 0.
+- Mutants 2, 93, 97, 107 and 110 survive the testbench alone and are shown
+  unobservable at the ports in the testbench notes (section 7). Mutant 15,
+  the core reset bypass held open, is new logic of release 1.1 and survives
+  it too; the test that catches it is the testbench patch
+  `tests/patches/reset_release_check.patch`, not applied because the
+  testbench is locked (testbench notes, section 7.7). The mutant check
+  passes its bars with them (93% / 80%).
+- The hand-off views of release 1.1 read the worst input port (`in_sof`)
+  44 ps pessimistic against flat timing. The views check, which failed on
+  that before, now fails only a worst port that reads optimistic, as it
+  already did for single ports (`tests/views`).
 
 ## Building and testing
 
@@ -116,7 +135,8 @@ The test command is
 which checks the generated tables and test cases, runs the schedule proof and
 the model's tests, the unit benches, the four-state reset check on the RTL,
 the internal-state bench (`tests/whitebox`) on the RTL, on the six mutant
-changes and on the fault that it must catch, reads stepping B's sign-off
+changes and on the five faults that it must catch (one in the phase
+pipeline, four in the SRAM port clock gates), reads stepping B's sign-off
 configuration, and runs the testbenches through the sign-off command
 (`signoff run signoff/lectoure_dfts.toml --only lock,design,bench,mutants,coverage`).
 
@@ -129,6 +149,8 @@ The main targets are listed below.
 | `make eco` | the ECO rounds of stepping B from the base's database ([eco/README.rst](eco/README.rst)) |
 | `make check-eco`, `make equiv-eco` | the fixed items and the disturbed count of stepping B, and each round's equivalence with the base (each with a `-fault` target on bad inputs) |
 | `make handoff`, `make check-views` | the hand-off views of both revisions and their check against the layout (`make check-views-fault` on bad views) |
+| `make power-report` | the power of both revisions by group, unit and SRAM port from sign-off's power output (`make power-report-fault` on a damaged table) |
+| `make clock-skew-budget` | the skew between the `clk` and `axi_clk` pins that the paths between the clocks tolerate, at each corner (`make clock-skew-budget-fault` on bad inputs) |
 | `make signoff` | everything from a clean checkout: the base flow, its whole sign-off run beside the ECO rounds, stepping B's whole run beside the own checks of both revisions, the views and every fault run (about three hours); `SIGNOFF_FLAGS=--release` makes both runs release runs |
 
 The project needs the installed sign-off command `signoff`, the sky130A PDK
