@@ -46,6 +46,7 @@ r24    5bcfe0e   1.1 base, record     +0.251    0.00      +0.123      0         
 r24    5bcfe0e   1.1 eco2, record     +0.070    0.00      +0.123      0          0      45.54% util.
 r25    b3d6784   release, stopped     --        --        --          --         --     crossings fail
 r26    38cb4d2   release, stopped     --        --        --          --         --     electrical fail
+r27    5bcfe0e   release run, both    +0.070    0.00      +0.123      0          0      45.54% util.
 =====  ========  ===================  ========  ========  ==========  =========  =====  ===============
 
 Runs r03 to r08 were made while the clock-tree, routing and repair hooks
@@ -77,7 +78,10 @@ release 1.0 flow at global route. Run r24 is release 1.1: the base from the RTL 
 port clock gates and stepping B from it by the same ECO scripts, with
 sign-off's record groups run on both with ``--record``. Runs r25 and r26 are release runs of release 1.1 that were
 stopped, the first on the reset crossing check and the second on the
-port buffer item of the electrical check, with the fixes that followed. The DRC column is the router's count of violations.
+port buffer item of the electrical check, with the fixes that followed. Run r27 is ``make signoff
+SIGNOFF_FLAGS=--release`` from a clean checkout of 5bcfe0e, which gave
+SIGNOFF PASS at both levels and is release 1.1; its slacks are stepping B's
+setup and the worse hold of the two. The DRC column is the router's count of violations.
 
 2. Records
 ==========

@@ -31,18 +31,20 @@ The logic at the ports is the same in both.
 |---|---|---|---|---|
 | 1.0 | 79305fc | Base | 12.5 ns (80 MHz) | SIGNOFF PASS, release run r20 |
 | 1.0 | 79305fc | Stepping B | 12.0 ns (83.33 MHz) | SIGNOFF PASS, release run r20 |
-| 1.1 | 5bcfe0e | Base | 12.5 ns (80 MHz) | not yet signed off: record groups pass (r24), whole release run r27 not finished |
-| 1.1 | 5bcfe0e | Stepping B | 12.0 ns (83.33 MHz) | not yet signed off: record groups pass (r24), whole release run r27 not finished |
+| 1.1 | 5bcfe0e | Base | 12.5 ns (80 MHz) | SIGNOFF PASS, release run r27 |
+| 1.1 | 5bcfe0e | Stepping B | 12.0 ns (83.33 MHz) | SIGNOFF PASS, release run r27 |
 
 Release 1.0 is rebuilt from commit 79305fc (`git checkout 79305fc && make
 signoff`), whose release run r20 took 164 minutes. Release 1.1 is the
 current flow: `make signoff SIGNOFF_FLAGS=--release` from a clean checkout
-of commit 5bcfe0e is run r27, which had not finished when these figures
-were written, so release 1.1 is not yet declared. Two earlier release runs
-of release 1.1 were stopped on a failed check (r25: reset crossing, r26: an
-output port without a buffer) and the causes were fixed; on the layouts of
-5bcfe0e sign-off's record groups pass at both levels (r24) and every own
-check passes (`make own-checks`). In each release the AXI clock is half
+of commit 5bcfe0e (run r27, 192 minutes) rebuilt the base and both ECO
+rounds bit for bit, gave SIGNOFF PASS as release runs at both levels
+(`lectoure_dfts` at 12.5 ns with 30 checks, `lectoure_dfts_b` at 12.0 ns
+with 31) with an empty pending list, and passed every own check of both
+revisions and all 14 fault runs. Release 1.1 is commit 5bcfe0e, and both
+its revisions are signed off at no more than 115 mW. Two earlier release
+runs of release 1.1 were stopped on a failed check (r25: reset crossing,
+r26: an output port without a buffer), and the causes were fixed. In each release the AXI clock is half
 the core clock, and each ECO round's netlist is proved
 equal to the base's (`make equiv-eco`).
 
@@ -51,8 +53,8 @@ equal to the base's (`make equiv-eco`).
 The table gives each target against the measured result of each revision in
 both releases. Release 1.0's figures come from the whole runs r11 (base) and
 r18 (stepping B, power and IR drop run again at 12.0 ns), which release run
-r20 repeated. Release 1.1's come from the record groups of r24 (commit
-5bcfe0e), and the figures that need the whole run are marked r27.
+r20 repeated. Release 1.1's come from its release run r27 (commit 5bcfe0e),
+which gave the figures that r24 had recorded.
 Power rests on the SRAMs' typical views and stated power, so it is an
 estimate.
 
@@ -65,14 +67,14 @@ estimate.
 | of which clock tree / flops / data buffers / other logic | none | 10.8 / 12.2 / 12.9 / 5.3 | 11.2 / 12.7 / 13.5 / 5.6 | 10.8 / 12.3 / 12.2 / 5.7 | 11.3 / 12.8 / 12.7 / 5.9 |
 | Setup, func, ss 100 C | slack >= 0 | +0.156 ns | +0.088 ns | +0.251 ns | +0.070 ns |
 | Hold, ff -40 C | slack >= 0 | +0.112 ns | +0.113 ns | +0.123 ns | +0.123 ns |
-| Static IR drop (VDD / VSS) | 3% | 0.12% / 0.10% | 0.13% / 0.10% | r27 | r27 |
+| Static IR drop (VDD / VSS) | 3% | 0.12% / 0.10% | 0.13% / 0.10% | 0.085% / 0.070% | 0.085% / 0.070% |
 | Synthesized cells | about 38,000 planned; sign-off ceiling 114,000 | 70,061 | 70,061 | 72,731 | 72,731 |
 | Standard cells after layout | none | 105,272 | 105,272 | 109,133 | 109,133 |
 | Disturbed cells, ECO | 4% of the base | -- | 453 (0.430%) | -- | 276 (0.253%) |
 | Clock gates | none | 4 | 4 | 22 | 22 |
-| Mutants caught by the testbench (all / control) | 85% / 70% | 93% / 80% | same | 93% / 80% (r26) | same |
-| Coverage by the testbench (lines / branches) | 90% / 90% | 99.85% / 99.47% | same | r27 | same |
-| Router DRC / antenna, DRC (kit deck) / LVS | clean | clean | clean | 0 / 0, r27 | 0 / 0, r27 |
+| Mutants caught by the testbench (all / control) | 85% / 70% | 93% / 80% | same | 93% / 80% | same |
+| Coverage by the testbench (lines / branches) | 90% / 90% | 99.85% / 99.47% | same | 99.85% / 99.47% | same |
+| Router DRC / antenna, DRC (kit deck) / LVS | clean | clean | clean | clean | clean |
 | Utilization | 45% | 44.93% | 44.93% | 45.54% | 45.54% |
 
 The power groups are those of `flow/power_groups.py` (runs r22 and r24,
@@ -85,7 +87,8 @@ late and 0.22 ns early in release 1.1 (integration notes, section 4.1).
 Closed: the specification, the reference model and its schedule proof, the
 RTL with its testbench, mutants and coverage, the constraints of both modes,
 the flow from synthesis to GDS with a designed clock tree, scan chains and
-met5 supply stripes, the ECO rounds of stepping B, and release 1.0. In
+met5 supply stripes, the ECO rounds of stepping B, and releases 1.0 and
+1.1, both signed off. In
 release 1.1 every SRAM port has a clock gate that passes the edges of its
 selects, the trailing edge after each and the edges of its reset
 (specification, section 4.1). The change was reviewed (design review,
@@ -106,7 +109,7 @@ Open:
 - ECO round 1 of release 1.0 is an intermediate round and is not signed off
   (r21). The rounds of release 1.1 had sign-off's slack group each, and the
   last one its record groups and the release run r27; round 1 of release
-  1.1 had no whole run of its own.
+  1.1 is an intermediate round and had no whole run of its own.
 - DRC density is not checked by the block's deck, and the SRAMs are black
   boxes to DRC and LVS; both are left to the chip (integration notes,
   section 8).
