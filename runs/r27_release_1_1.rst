@@ -35,8 +35,8 @@ Static IR drop, VDD / VSS          0.085%, 0.070%  0.085%, 0.070%
 Clock-pin slew, typical            94 ps           94 ps
 Placed standard cells              109,133         109,133
 Router / kit-deck DRC violations   0 / 0           0 / 0
-Lines / branches by the testbench  99.85% / 99.47% same RTL
-Mutants caught (all / control)     93.3% / 80.0%   same RTL
+Lines / branches by the testbench  99.85%, 99.47%  same RTL
+Mutants caught (all / control)     93.3%, 80.0%    same RTL
 =================================  ==============  ==============
 
 The rebuilt layouts equal those of the working tree, on which the figures
