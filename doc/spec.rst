@@ -622,9 +622,55 @@ is reported after the reset ends.
 Clock gates (``dfts_clock_gate`` around ``sky130_fd_sc_hd__sdlclkp``, test
 enable on ``scan_en``) stop the input unit, the engine datapath with the
 twiddle units, the mapper and the output unit when they are idle, and each
-SRAM port when it is not selected (section 4.1). Each gate is open while its
-domain's reset is asserted. The design holds 22 gates: four unit gates and
-two for each of the nine macros.
+SRAM port when it is not selected (section 4.1). Each of these unit and port
+gates is open while its domain's reset is asserted.
+
+Register groups of the crossbar, the bank ports, the map port, the
+controller and the register file load only on an enable, and have a gate
+each, listed in the table below. A register gate follows the load enable of
+its group, and the load enable stays on the registers. A gate that is open
+in more cycles than its group loads therefore changes no state, and the
+function never depends on a register gate. Register gates are not opened by
+a reset, except that of the configuration registers, which take their reset
+values through it. Registers with a reset and the handshake flops stay on
+the ungated clocks.
+
+==============================  ===============================  ==================================
+Gate                            Enable                           Registers
+==============================  ===============================  ==================================
+bank port, read (8)             ``rd_en``                        read address
+bank port, write (8)            ``wr_en``                        write address and data
+bank port, capture (8)          ``read_issued``                  read data capture
+crossbar, map request           ``map_rd_en``                    mapper read bank and word
+crossbar, load request          any ``in_wr_en``                 input write requests
+crossbar, tag                   a read issued or a tag valid     read tag stages 1 to 3
+                                in stage 1 or 2
+crossbar, lane                  tag valid in stage 3             lane data, radix, cycle
+crossbar, map data              ``lane_mapper``                  mapper read data
+controller, descriptor          ``load_done``                    both set descriptors
+controller, span                controller not idle              digit span chain
+controller, pass                swap or pass advance             pass span, group, lane span, step
+map port, request               ``start``                        map access registers
+map port, read data             ``issued``                       map read data
+register file, AW, W, AR (3)    channel taken                    captured address, data, strobes
+register file, configuration    ``axi_rst`` or register write    control, page and taper registers
+register file, map request      write or read start              map window request
+register file, read data        read start or map done           ``s_axi_rdata``
+==============================  ===============================  ==================================
+
+The tag stages and the span chain load in every edge that their gate
+passes. A tag stage is read only while its valid flag is set, and its gate
+passes every edge at which a valid tag enters or moves. The span chain is
+recomputed from ``run_desc`` and settles within six edges after a swap. Its
+gate is open while the controller is not idle, which lasts at least eleven
+edges after every swap, so every pass from the second on loads settled
+spans, as with an ungated chain. The spans loaded at the swap itself belong
+to an earlier descriptor with or without the gate (after a core reset they
+may differ between the two), and pass 1, a radix-4 pass whose lane digit is
+d_1, does not use them.
+
+The design holds 62 gates: four unit gates, two for each of the nine
+macros, and 40 register gates (34 on ``clk``, 6 on ``axi_clk``).
 
 9.2 Scan
 --------

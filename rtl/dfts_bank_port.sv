@@ -5,6 +5,7 @@
 module dfts_bank_port (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
 
   input  logic        rd_en,
   input  logic [8:0]  rd_word,
@@ -23,6 +24,36 @@ module dfts_bank_port (
 );
 
   logic read_issued;
+  logic read_clk;
+  logic write_clk;
+  logic capture_clk;
+
+  // ==========================================================================
+  // Register clock gates
+  // ==========================================================================
+
+  // Each gate follows the load enable of its registers, which stays on the
+  // registers as well, so a gate that opens too often changes no state.
+  dfts_clock_gate u_read_clock_gate (
+    .clk         (clk),
+    .enable      (rd_en),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  dfts_clock_gate u_write_clock_gate (
+    .clk         (clk),
+    .enable      (wr_en),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  dfts_clock_gate u_capture_clock_gate (
+    .clk         (clk),
+    .enable      (read_issued),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
 
   // ==========================================================================
   // Macro pin registers
@@ -40,10 +71,13 @@ module dfts_bank_port (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge read_clk) begin
     if (rd_en) begin
       ram_rd_addr <= rd_word;
     end
+  end
+
+  always_ff @(posedge write_clk) begin
     if (wr_en) begin
       ram_wr_addr <= wr_word;
       ram_wr_data <= wr_data;
@@ -56,7 +90,7 @@ module dfts_bank_port (
 
   // The macro drives its read data after the falling edge, so this flop sits
   // at the read pins and has half a cycle.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge capture_clk) begin
     if (read_issued) begin
       rd_data <= ram_rd_data;
     end

@@ -9,6 +9,7 @@ module dfts_ctrl
   input  logic         clk,
   input  logic         rst,
   input  logic         axi_rst,
+  input  logic         scan_en,
 
   // input unit
   input  logic         symbol_accept,
@@ -84,7 +85,18 @@ module dfts_ctrl
   assign swap            = (loaded || load_done) && (run_state == RUN_IDLE) && !rst;
   assign load_free       = !loaded && !load_done && !rst;
 
-  always_ff @(posedge clk) begin
+  logic desc_clk;
+
+  // The load enables stay on the registers behind each clock gate of this
+  // unit, so a gate that opens too often changes no state.
+  dfts_clock_gate u_desc_clock_gate (
+    .clk         (clk),
+    .enable      (load_done),
+    .test_enable (scan_en),
+    .gated_clk   (desc_clk)
+  );
+
+  always_ff @(posedge desc_clk) begin
     if (load_done) begin
       set_desc[load_set] <= load_desc;
     end
@@ -146,7 +158,21 @@ module dfts_ctrl
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The chain runs while a symbol is in progress, which lasts more than the
+  // six edges that it needs to settle after each swap, so every pass from
+  // the second on reads settled spans. At the swap itself the chain holds
+  // the spans of an earlier descriptor, gated or not, and pass 1 does not
+  // read them.
+  logic span_clk;
+
+  dfts_clock_gate u_span_clock_gate (
+    .clk         (clk),
+    .enable      (run_state != RUN_IDLE),
+    .test_enable (scan_en),
+    .gated_clk   (span_clk)
+  );
+
+  always_ff @(posedge span_clk) begin
     for (int i = 0; i < DIGITS; i++) begin
       if (3'(i) == last_pass) begin
         span[i] <= 9'd1;
@@ -178,10 +204,13 @@ module dfts_ctrl
   logic        pass_end;
   logic        next_overlap;
   logic        advance;
+  logic        pass_load;
+  logic        pass_clk;
 
   assign pass_end = (run_state == RUN_COMPUTE) && (wait_count == 9'd0);
   assign advance  = pass_end && (pass_index != last_pass);
   assign next_pass = swap ? 3'd0 : pass_index + 3'd1;
+  assign pass_load = swap || advance;
 
   always_comb begin
     next_radix = swap ? RADIX_4 : plan_radix[2*next_pass +: 2];
@@ -227,15 +256,22 @@ module dfts_ctrl
       pass_index      <= 3'd0;
       pass_lane_digit <= 3'd0;
       pass_depth      <= 4'd8;
-    end else if (swap || advance) begin
+    end else if (pass_load) begin
       pass_index      <= next_pass;
       pass_lane_digit <= next_lane_digit;
       pass_depth      <= next_depth;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (swap || advance) begin
+  dfts_clock_gate u_pass_clock_gate (
+    .clk         (clk),
+    .enable      (pass_load),
+    .test_enable (scan_en),
+    .gated_clk   (pass_clk)
+  );
+
+  always_ff @(posedge pass_clk) begin
+    if (pass_load) begin
       pass_span       <= span[next_pass];
       pass_span_group <= (next_pass == 3'd0) ? 9'd0 : span[next_pass - 3'd1];
       pass_span_lane  <= span[next_lane_digit];

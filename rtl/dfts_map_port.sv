@@ -5,6 +5,7 @@
 module dfts_map_port (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
 
   // request from dfts_regs, held until map_ack
   input  logic        map_req,
@@ -32,6 +33,8 @@ module dfts_map_port (
   logic issued;
   logic start;
   logic hold;
+  logic request_clk;
+  logic read_data_clk;
 
   // ==========================================================================
   // Access issue
@@ -45,7 +48,16 @@ module dfts_map_port (
   assign hold   = ram_we & m_rd_en & (m_rd_addr == ram_addr);
   assign ram_en = pending & ~hold;
 
-  always_ff @(posedge clk) begin
+  // The load enables stay on the registers behind each clock gate, so a gate
+  // that opens too often changes no state.
+  dfts_clock_gate u_request_clock_gate (
+    .clk         (clk),
+    .enable      (start),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
     if (start) begin
       ram_we    <= map_we;
       ram_wstrb <= map_wstrb;
@@ -83,7 +95,14 @@ module dfts_map_port (
 
   // Read data leaves the macro after the falling edge, so it is taken at the
   // rising edge that follows the issue.
-  always_ff @(posedge clk) begin
+  dfts_clock_gate u_read_data_clock_gate (
+    .clk         (clk),
+    .enable      (issued),
+    .test_enable (scan_en),
+    .gated_clk   (read_data_clk)
+  );
+
+  always_ff @(posedge read_data_clk) begin
     if (issued && !ram_we) begin
       map_rdata <= ram_rdata;
     end

@@ -5,6 +5,7 @@
 module dfts_regs (
   input  logic         axi_clk,
   input  logic         axi_rst,
+  input  logic         scan_en,
 
   // AXI4-Lite slave
   input  logic         s_axi_awvalid,
@@ -117,14 +118,47 @@ module dfts_regs (
   assign w_have_next  = (w_have | w_take) & ~b_done;
   assign ar_have_next = (ar_have | ar_take) & ~r_done;
 
-  always_ff @(posedge axi_clk) begin
+  // The load enables stay on the registers behind each clock gate of this
+  // unit, so a gate that opens too often changes no state.
+  logic aw_clk;
+  logic w_clk;
+  logic ar_clk;
+
+  dfts_clock_gate u_aw_clock_gate (
+    .clk         (axi_clk),
+    .enable      (aw_take),
+    .test_enable (scan_en),
+    .gated_clk   (aw_clk)
+  );
+
+  dfts_clock_gate u_w_clock_gate (
+    .clk         (axi_clk),
+    .enable      (w_take),
+    .test_enable (scan_en),
+    .gated_clk   (w_clk)
+  );
+
+  dfts_clock_gate u_ar_clock_gate (
+    .clk         (axi_clk),
+    .enable      (ar_take),
+    .test_enable (scan_en),
+    .gated_clk   (ar_clk)
+  );
+
+  always_ff @(posedge aw_clk) begin
     if (aw_take) begin
       aw_word <= s_axi_awaddr[11:2];
     end
+  end
+
+  always_ff @(posedge w_clk) begin
     if (w_take) begin
       w_data <= s_axi_wdata;
       w_strb <= s_axi_wstrb;
     end
+  end
+
+  always_ff @(posedge ar_clk) begin
     if (ar_take) begin
       ar_word <= s_axi_araddr[11:2];
     end
@@ -202,7 +236,16 @@ module dfts_regs (
     assign gain_written[page] = (gain_word[page] & ~byte_mask) | (w_data & byte_mask);
   end
 
-  always_ff @(posedge axi_clk) begin
+  logic config_clk;
+
+  dfts_clock_gate u_config_clock_gate (
+    .clk         (axi_clk),
+    .enable      (axi_rst | write_regs),
+    .test_enable (scan_en),
+    .gated_clk   (config_clk)
+  );
+
+  always_ff @(posedge config_clk) begin
     if (axi_rst) begin
       enable        <= 1'b0;
       irq_enable    <= 5'd0;
@@ -281,7 +324,16 @@ module dfts_regs (
     end
   end
 
-  always_ff @(posedge axi_clk) begin
+  logic request_clk;
+
+  dfts_clock_gate u_request_clock_gate (
+    .clk         (axi_clk),
+    .enable      (write_start | read_start),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
     if (write_start) begin
       map_we    <= 1'b1;
       map_addr  <= aw_word[7:0];
@@ -358,7 +410,16 @@ module dfts_regs (
     end
   end
 
-  always_ff @(posedge axi_clk) begin
+  logic read_data_clk;
+
+  dfts_clock_gate u_read_data_clock_gate (
+    .clk         (axi_clk),
+    .enable      (read_start | map_done),
+    .test_enable (scan_en),
+    .gated_clk   (read_data_clk)
+  );
+
+  always_ff @(posedge read_data_clk) begin
     if (read_start) begin
       s_axi_rdata <= read_value;
     end

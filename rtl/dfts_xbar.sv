@@ -7,6 +7,7 @@ module dfts_xbar
 (
   input  logic               clk,
   input  logic               rst,
+  input  logic               scan_en,
 
   // set roles
   input  logic               load_set,
@@ -56,6 +57,12 @@ module dfts_xbar
 
   localparam int BANKS = SETS * LANES;
 
+  logic map_request_clk;
+  logic load_request_clk;
+  logic tag_clk;
+  logic lane_clk;
+  logic map_data_clk;
+
   // ==========================================================================
   // Transport registers
   // ==========================================================================
@@ -79,11 +86,30 @@ module dfts_xbar
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The load enables stay on the registers behind each clock gate, so a gate
+  // that opens too often changes no state.
+  dfts_clock_gate u_map_request_clock_gate (
+    .clk         (clk),
+    .enable      (map_rd_en),
+    .test_enable (scan_en),
+    .gated_clk   (map_request_clk)
+  );
+
+  dfts_clock_gate u_load_request_clock_gate (
+    .clk         (clk),
+    .enable      (|in_wr_en),
+    .test_enable (scan_en),
+    .gated_clk   (load_request_clk)
+  );
+
+  always_ff @(posedge map_request_clk) begin
     if (map_rd_en) begin
       map_req_bank <= map_rd_bank;
       map_req_word <= map_rd_word;
     end
+  end
+
+  always_ff @(posedge load_request_clk) begin
     if (|in_wr_en) begin
       load_req_set  <= load_set;
       load_req_bank <= in_wr_bank;
@@ -143,7 +169,16 @@ module dfts_xbar
     end
   end
 
-  always_ff @(posedge clk) begin
+  // A stage loads in every cycle that its clock runs. The gate runs it while
+  // a valid tag enters or moves, and a stage is read only while it is valid.
+  dfts_clock_gate u_tag_clock_gate (
+    .clk         (clk),
+    .enable      (read_valid | tag_valid[1] | tag_valid[2]),
+    .test_enable (scan_en),
+    .gated_clk   (tag_clk)
+  );
+
+  always_ff @(posedge tag_clk) begin
     read_tag[1].mapper <= !eng_rd_valid;
     read_tag[1].set    <= run_set;
     read_tag[1].rotate <= read_rotate;
@@ -180,7 +215,14 @@ module dfts_xbar
     end
   end
 
-  always_ff @(posedge clk) begin
+  dfts_clock_gate u_lane_clock_gate (
+    .clk         (clk),
+    .enable      (tag_valid[3]),
+    .test_enable (scan_en),
+    .gated_clk   (lane_clk)
+  );
+
+  always_ff @(posedge lane_clk) begin
     if (tag_valid[3]) begin
       lane_radix <= read_tag[3].radix;
       lane_cycle <= read_tag[3].cycle;
@@ -199,7 +241,14 @@ module dfts_xbar
     end
   end
 
-  always_ff @(posedge clk) begin
+  dfts_clock_gate u_map_data_clock_gate (
+    .clk         (clk),
+    .enable      (lane_mapper),
+    .test_enable (scan_en),
+    .gated_clk   (map_data_clk)
+  );
+
+  always_ff @(posedge map_data_clk) begin
     if (lane_mapper) begin
       map_rd_data <= lane_data;
     end

@@ -200,6 +200,7 @@ module lectoure_dfts
   dfts_regs u_regs (
     .axi_clk       (axi_clk),
     .axi_rst       (axi_rst),
+    .scan_en       (scan_en),
     .s_axi_awvalid (s_axi_awvalid),
     .s_axi_awready (s_axi_awready),
     .s_axi_awaddr  (s_axi_awaddr),
@@ -240,6 +241,7 @@ module lectoure_dfts
   dfts_map_port u_map_port (
     .clk       (clk),
     .rst       (axi_rst),
+    .scan_en   (scan_en),
     .map_req   (map_req),
     .map_we    (map_we),
     .map_addr  (map_addr),
@@ -316,6 +318,7 @@ module lectoure_dfts
     .clk             (clk),
     .rst             (core_rst),
     .axi_rst         (axi_rst),
+    .scan_en         (scan_en),
     .symbol_accept   (symbol_accept),
     .load_free       (load_free),
     .load_done       (load_done),
@@ -431,6 +434,7 @@ module lectoure_dfts
   dfts_xbar u_xbar (
     .clk               (clk),
     .rst               (core_rst),
+    .scan_en           (scan_en),
     .load_set          (load_set),
     .run_set           (run_set),
     .eng_rd_valid      (rd_addr_valid),
@@ -467,6 +471,7 @@ module lectoure_dfts
   dfts_bank_port u_port_a0 (
     .clk         (clk),
     .rst         (core_rst),
+    .scan_en     (scan_en),
     .rd_en       (bank_rd_en[0]),
     .rd_word     (bank_rd_word[0]),
     .rd_data     (bank_rd_data[0]),
@@ -496,6 +501,7 @@ module lectoure_dfts
   dfts_bank_port u_port_a1 (
     .clk         (clk),
     .rst         (core_rst),
+    .scan_en     (scan_en),
     .rd_en       (bank_rd_en[1]),
     .rd_word     (bank_rd_word[1]),
     .rd_data     (bank_rd_data[1]),
@@ -525,6 +531,7 @@ module lectoure_dfts
   dfts_bank_port u_port_a2 (
     .clk         (clk),
     .rst         (core_rst),
+    .scan_en     (scan_en),
     .rd_en       (bank_rd_en[2]),
     .rd_word     (bank_rd_word[2]),
     .rd_data     (bank_rd_data[2]),
@@ -554,6 +561,7 @@ module lectoure_dfts
   dfts_bank_port u_port_a3 (
     .clk         (clk),
     .rst         (core_rst),
+    .scan_en     (scan_en),
     .rd_en       (bank_rd_en[3]),
     .rd_word     (bank_rd_word[3]),
     .rd_data     (bank_rd_data[3]),
@@ -583,6 +591,7 @@ module lectoure_dfts
   dfts_bank_port u_port_b0 (
     .clk         (clk),
     .rst         (core_rst),
+    .scan_en     (scan_en),
     .rd_en       (bank_rd_en[4]),
     .rd_word     (bank_rd_word[4]),
     .rd_data     (bank_rd_data[4]),
@@ -612,6 +621,7 @@ module lectoure_dfts
   dfts_bank_port u_port_b1 (
     .clk         (clk),
     .rst         (core_rst),
+    .scan_en     (scan_en),
     .rd_en       (bank_rd_en[5]),
     .rd_word     (bank_rd_word[5]),
     .rd_data     (bank_rd_data[5]),
@@ -641,6 +651,7 @@ module lectoure_dfts
   dfts_bank_port u_port_b2 (
     .clk         (clk),
     .rst         (core_rst),
+    .scan_en     (scan_en),
     .rd_en       (bank_rd_en[6]),
     .rd_word     (bank_rd_word[6]),
     .rd_data     (bank_rd_data[6]),
@@ -670,6 +681,7 @@ module lectoure_dfts
   dfts_bank_port u_port_b3 (
     .clk         (clk),
     .rst         (core_rst),
+    .scan_en     (scan_en),
     .rd_en       (bank_rd_en[7]),
     .rd_word     (bank_rd_word[7]),
     .rd_data     (bank_rd_data[7]),

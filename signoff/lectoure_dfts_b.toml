@@ -79,7 +79,10 @@ files     = ["tb/dfts_tb_pkg.sv", "tb/dfts_tb_source.sv", "tb/dfts_tb_axi.sv",
              "tests/whitebox/dfts_whitebox_gate.sv", "tests/whitebox/dfts_whitebox_port_clock.sv",
              "tests/whitebox/dfts_whitebox_xbar.sv",
              "tests/whitebox/dfts_whitebox_agu.sv", "tests/whitebox/dfts_whitebox_twiddle.sv",
-             "tests/whitebox/dfts_whitebox_product.sv", "tests/whitebox/lectoure_dfts_whitebox_tb.sv"]
+             "tests/whitebox/dfts_whitebox_product.sv", "tests/whitebox/dfts_whitebox_shadow.sv",
+             "tests/whitebox/dfts_whitebox_bank_port.sv", "tests/whitebox/dfts_whitebox_xbar_registers.sv",
+             "tests/whitebox/dfts_whitebox_ctrl.sv", "tests/whitebox/dfts_whitebox_map_port.sv",
+             "tests/whitebox/dfts_whitebox_regs.sv", "tests/whitebox/lectoure_dfts_whitebox_tb.sv"]
 timescale = "1ns/1ps"
 plusargs  = ["+test=stream", "+test=reset_core", "+test=sizes", "+test=reset_cut"]
 

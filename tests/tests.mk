@@ -61,6 +61,16 @@ whitebox-test:
 	  bash tests/whitebox/run_whitebox.sh --fault reset_trail
 	bash tests/expect_fail.sh build/faults/whitebox_reset_trail_map.log "u_map_ram.*port 0 clock missed the trailing edge" \
 	  bash tests/whitebox/run_whitebox.sh --fault reset_trail_map
+	bash tests/expect_fail.sh build/faults/whitebox_tag_stage.log "u_xbar[.].*: tag stage 3 holds .* while valid" \
+	  bash tests/whitebox/run_whitebox.sh --fault tag_stage
+	bash tests/expect_fail.sh build/faults/whitebox_span_idle.log "u_ctrl[.].*: span digit [0-7] holds .* at a pass start" \
+	  bash tests/whitebox/run_whitebox.sh --fault span_idle
+	bash tests/expect_fail.sh build/faults/whitebox_config_reset.log \
+	  "u_regs[.].*: register (enable|irq_enable|page_size|page_gain|taper).* holds .*, where its load enable gives" \
+	  bash tests/whitebox/run_whitebox.sh --fault config_reset
+	bash tests/expect_fail.sh build/faults/whitebox_early_capture.log \
+	  "u_port_[ab][0-3][.].*: register rd_data holds .*, where its load enable gives" \
+	  bash tests/whitebox/run_whitebox.sh --fault early_capture
 
 # ------------------------------------------------------------------------------
 # Four-state reset check and scan shift simulation

@@ -122,6 +122,7 @@ module engine_tb;
     .clk             (clk),
     .rst             (rst),
     .axi_rst         (rst),
+    .scan_en         (1'b0),
     .symbol_accept   (symbol_accept),
     .load_free       (load_free),
     .load_done       (load_done),
@@ -227,6 +228,7 @@ module engine_tb;
   dfts_xbar u_xbar (
     .clk               (clk),
     .rst               (rst),
+    .scan_en           (1'b0),
     .load_set          (load_set),
     .run_set           (run_set),
     .eng_rd_valid      (rd_addr_valid),
@@ -264,6 +266,7 @@ module engine_tb;
     dfts_bank_port u_port (
       .clk         (clk),
       .rst         (rst),
+      .scan_en     (1'b0),
       .rd_en       (bank_rd_en[bank]),
       .rd_word     (bank_rd_word[bank]),
       .rd_data     (bank_rd_data[bank]),

@@ -111,6 +111,7 @@ module regs_tb;
   dfts_regs u_regs (
     .axi_clk       (axi_clk),
     .axi_rst       (axi_rst),
+    .scan_en       (1'b0),
     .s_axi_awvalid (awvalid),
     .s_axi_awready (awready),
     .s_axi_awaddr  (awaddr),
@@ -149,6 +150,7 @@ module regs_tb;
   dfts_map_port u_map_port (
     .clk       (clk),
     .rst       (axi_rst),
+    .scan_en   (1'b0),
     .map_req   (map_req),
     .map_we    (map_we),
     .map_addr  (map_addr),

@@ -3,6 +3,7 @@
 // ============================================================================
 
 module dfts_whitebox_gate (
+  input logic core_clk,
   input logic clk,
   input logic enable,
   input logic test_enable
@@ -15,6 +16,7 @@ module dfts_whitebox_gate (
 
   string      name;
   gate_kind_e kind;
+  bit         axi_gate;
   bit         was_idle;
   bit         was_map_quiet;
   int         axi_clear_cycles;
@@ -22,6 +24,7 @@ module dfts_whitebox_gate (
   initial begin
     name = $sformatf("%m");
     kind = gate_kind(name);
+    axi_gate = kind == AXI_REGISTER_GATE || kind == CONFIG_GATE;
     gates++;
     gate_counts[kind]++;
     was_idle         = 1'b0;
@@ -29,10 +32,12 @@ module dfts_whitebox_gate (
     axi_clear_cycles = 0;
   end
 
-  // The gate latches its enable while clk is low, so the level seen at the
-  // falling edge decides whether the next rising edge passes.
-  always @(negedge clk) begin
-    if (checks_on) begin
+  // The gate latches its enable while its clock is low, so the level seen at
+  // a falling edge of clk in that phase decides whether the next rising edge
+  // passes. A gate on axi_clk is judged only at the falling edge of clk in
+  // the low half of the AXI cycle.
+  always @(negedge core_clk) begin
+    if (checks_on && !(axi_gate && clk !== 1'b0)) begin
       case (kind)
 
         // unit gates
@@ -64,6 +69,22 @@ module dfts_whitebox_gate (
           if (map_quiet && was_map_quiet && axi_clear_cycles >= AXI_RELEASE_CYCLES &&
               (enable | test_enable) !== 1'b0)
             report_error($sformatf("%s: port clock gate open without map traffic", name));
+        end
+
+        // Register gates of the core units need not be open in reset.
+        CORE_REGISTER_GATE: begin
+          if (gates_idle && (enable | test_enable) !== 1'b0)
+            report_error($sformatf("%s: register clock gate open while the block is idle", name));
+        end
+
+        // Register gates that follow AXI traffic, judged as map port 0
+        MAP_PORT_REGISTER_GATE, AXI_REGISTER_GATE, CONFIG_GATE: begin
+          if (kind == CONFIG_GATE && axi_reset && enable !== 1'b1)
+            report_repeated("configuration gate closed in AXI reset",
+                            $sformatf("%s: register clock gate closed in AXI reset", name));
+          if (map_quiet && was_map_quiet && axi_clear_cycles >= AXI_RELEASE_CYCLES &&
+              (enable | test_enable) !== 1'b0)
+            report_error($sformatf("%s: register clock gate open without AXI traffic", name));
         end
 
         default: ;

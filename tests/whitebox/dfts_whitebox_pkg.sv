@@ -18,10 +18,11 @@ package dfts_whitebox_pkg;
   bit map_quiet  = 1'b0;
 
   // cycles in which each group of checks applied
-  int reset_cycles = 0;
-  int idle_cycles  = 0;
-  int gate_cycles  = 0;
-  int products     = 0;
+  int reset_cycles    = 0;
+  int idle_cycles     = 0;
+  int gate_cycles     = 0;
+  int axi_gate_cycles = 0;
+  int products        = 0;
 
   function automatic string phase_name();
     return core_reset ? "in core reset" : "while the block is idle";
@@ -40,6 +41,13 @@ package dfts_whitebox_pkg;
   int twiddles    = 0;
   int multipliers = 0;
 
+  // register checkers of the gated units
+  int port_registers     = 0;
+  int xbar_registers     = 0;
+  int ctrl_registers     = 0;
+  int map_port_registers = 0;
+  int regs_registers     = 0;
+
   // ==========================================================================
   // Clock gates
   // ==========================================================================
@@ -48,10 +56,16 @@ package dfts_whitebox_pkg;
     UNIT_GATE,
     BANK_PORT_GATE,
     MAP_ACCESS_GATE,
-    MAP_READ_GATE
+    MAP_READ_GATE,
+    CORE_REGISTER_GATE,
+    MAP_PORT_REGISTER_GATE,
+    AXI_REGISTER_GATE,
+    CONFIG_GATE
   } gate_kind_e;
 
-  int gate_counts [4] = '{default: 0};
+  localparam int GATE_KINDS = 8;
+
+  int gate_counts [GATE_KINDS] = '{default: 0};
 
   function automatic bit contains(string text, string part);
     for (int start = 0; start + part.len() <= text.len(); start++)
@@ -60,9 +74,24 @@ package dfts_whitebox_pkg;
     return 1'b0;
   endfunction
 
+  // register gates of the core units
+  function automatic bit core_register_gate(string name);
+    if (contains(name, "u_port_"))
+      return contains(name, "u_read_clock_gate") || contains(name, "u_write_clock_gate") ||
+             contains(name, "u_capture_clock_gate");
+    if (contains(name, "u_xbar"))
+      return contains(name, "u_map_request_clock_gate") || contains(name, "u_load_request_clock_gate") ||
+             contains(name, "u_tag_clock_gate") || contains(name, "u_lane_clock_gate") ||
+             contains(name, "u_map_data_clock_gate");
+    if (contains(name, "u_ctrl"))
+      return contains(name, "u_desc_clock_gate") || contains(name, "u_span_clock_gate") ||
+             contains(name, "u_pass_clock_gate");
+    return 1'b0;
+  endfunction
+
   // Gates are told apart by the wrapper instances in their path, which a
-  // flattened netlist keeps in its escaped instance names. A port gate of
-  // any other name counts as a unit gate and fails the attach counts.
+  // flattened netlist keeps in its escaped instance names. A gate of any
+  // other name counts as a unit gate and fails the attach counts.
   function automatic gate_kind_e gate_kind(string name);
     bit port_gate = contains(name, "u_wr_clock_gate") || contains(name, "u_rd_clock_gate") ||
                     contains(name, "u_rw_clock_gate");
@@ -70,7 +99,80 @@ package dfts_whitebox_pkg;
       return contains(name, "u_rd_clock_gate") ? MAP_READ_GATE : MAP_ACCESS_GATE;
     if (port_gate && contains(name, "u_bank_"))
       return BANK_PORT_GATE;
+    if (contains(name, "u_map_port") &&
+        (contains(name, "u_request_clock_gate") || contains(name, "u_read_data_clock_gate")))
+      return MAP_PORT_REGISTER_GATE;
+    if (contains(name, "u_regs") && contains(name, "u_config_clock_gate"))
+      return CONFIG_GATE;
+    if (contains(name, "u_regs") &&
+        (contains(name, "u_aw_clock_gate") || contains(name, "u_w_clock_gate") ||
+         contains(name, "u_ar_clock_gate") || contains(name, "u_request_clock_gate") ||
+         contains(name, "u_read_data_clock_gate")))
+      return AXI_REGISTER_GATE;
+    if (core_register_gate(name))
+      return CORE_REGISTER_GATE;
     return UNIT_GATE;
+  endfunction
+
+  // ==========================================================================
+  // Gated register groups
+  // ==========================================================================
+
+  // Each group is the set of registers behind one register clock gate. A
+  // group check applies at every edge at which the group loads, and for the
+  // crossbar tags and the span chain in every cycle in which they are read.
+  typedef enum int {
+    GROUP_PORT_READ,
+    GROUP_PORT_WRITE,
+    GROUP_PORT_CAPTURE,
+    GROUP_XBAR_MAP_REQUEST,
+    GROUP_XBAR_LOAD_REQUEST,
+    GROUP_XBAR_TAG_1,
+    GROUP_XBAR_TAG_2,
+    GROUP_XBAR_TAG_3,
+    GROUP_XBAR_LANE,
+    GROUP_XBAR_MAP_DATA,
+    GROUP_CTRL_DESC,
+    GROUP_CTRL_SPAN,
+    GROUP_CTRL_PASS,
+    GROUP_MAP_PORT_REQUEST,
+    GROUP_MAP_PORT_READ_DATA,
+    GROUP_REGS_AW,
+    GROUP_REGS_W,
+    GROUP_REGS_AR,
+    GROUP_REGS_CONFIG,
+    GROUP_REGS_REQUEST,
+    GROUP_REGS_READ_DATA
+  } register_group_e;
+
+  localparam int REGISTER_GROUPS = 21;
+
+  int group_checks [REGISTER_GROUPS] = '{default: 0};
+
+  function automatic string group_name(int group);
+    case (group)
+      GROUP_PORT_READ:          return "bank port read address";
+      GROUP_PORT_WRITE:         return "bank port write address and data";
+      GROUP_PORT_CAPTURE:       return "bank port read capture";
+      GROUP_XBAR_MAP_REQUEST:   return "crossbar mapper request";
+      GROUP_XBAR_LOAD_REQUEST:  return "crossbar load request";
+      GROUP_XBAR_TAG_1:         return "crossbar tag stage 1";
+      GROUP_XBAR_TAG_2:         return "crossbar tag stage 2";
+      GROUP_XBAR_TAG_3:         return "crossbar tag stage 3";
+      GROUP_XBAR_LANE:          return "crossbar lane";
+      GROUP_XBAR_MAP_DATA:      return "crossbar mapper data";
+      GROUP_CTRL_DESC:          return "controller descriptor";
+      GROUP_CTRL_SPAN:          return "controller span chain";
+      GROUP_CTRL_PASS:          return "controller pass";
+      GROUP_MAP_PORT_REQUEST:   return "map port request";
+      GROUP_MAP_PORT_READ_DATA: return "map port read data";
+      GROUP_REGS_AW:            return "register file write address";
+      GROUP_REGS_W:             return "register file write data";
+      GROUP_REGS_AR:            return "register file read address";
+      GROUP_REGS_CONFIG:        return "register file configuration";
+      GROUP_REGS_REQUEST:       return "register file map request";
+      default:                  return "register file read data";
+    endcase
   endfunction
 
   // ==========================================================================

@@ -230,6 +230,7 @@ module lectoure_dfts_whitebox_tb;
   );
 
   bind sky130_fd_sc_hd__sdlclkp_1 dfts_whitebox_gate whitebox (
+    .core_clk    (lectoure_dfts.clk),
     .clk         (CLK),
     .enable      (GATE),
     .test_enable (SCE)
@@ -243,6 +244,104 @@ module lectoure_dfts_whitebox_tb;
     .lane_valid   (lane_valid),
     .lane_mapper  (lane_mapper),
     .map_valid    (map_rd_valid)
+  );
+
+  // Each register behind a register clock gate is compared with a copy
+  // that loads on the ungated clock under the same load enable.
+  bind dfts_bank_port dfts_whitebox_bank_port registers (
+    .clk         (lectoure_dfts.clk),
+    .rd_en       (rd_en),
+    .rd_word     (rd_word),
+    .ram_rd_addr (ram_rd_addr),
+    .wr_en       (wr_en),
+    .wr_word     (wr_word),
+    .wr_data     (wr_data),
+    .ram_wr_addr (ram_wr_addr),
+    .ram_wr_data (ram_wr_data),
+    .read_issued (read_issued),
+    .ram_rd_data (ram_rd_data),
+    .rd_data     (rd_data)
+  );
+
+  bind dfts_xbar dfts_whitebox_xbar_registers registers (
+    .clk               (lectoure_dfts.clk),
+    .map_rd_en         (map_rd_en),
+    .map_request_next  ({map_rd_bank, map_rd_word}),
+    .map_request       ({map_req_bank, map_req_word}),
+    .in_wr_en          (in_wr_en),
+    .load_request_next ({load_set, in_wr_bank, in_wr_word, in_wr_data}),
+    .load_request      ({load_req_set, load_req_bank, load_req_word, load_req_data}),
+    .tag_next          ({!eng_rd_valid, run_set, read_rotate, eng_rd_radix, eng_rd_cycle}),
+    .tag_valid         ({tag_valid[3], tag_valid[2], tag_valid[1]}),
+    .tag_stages        ({read_tag[1], read_tag[2], read_tag[3]}),
+    .lane_next         ({read_tag[3].radix, read_tag[3].cycle, set_data[lane_bank[3]], set_data[lane_bank[2]],
+                         set_data[lane_bank[1]], set_data[lane_bank[0]]}),
+    .lane_registers    ({lane_radix, lane_cycle, lane_data}),
+    .lane_mapper       (lane_mapper),
+    .lane_data         (lane_data),
+    .map_rd_data       (map_rd_data)
+  );
+
+  bind dfts_ctrl dfts_whitebox_ctrl registers (
+    .clk            (lectoure_dfts.clk),
+    .load_done      (load_done),
+    .load_set       (load_set),
+    .load_desc      (load_desc),
+    .set_desc_0     (set_desc[0]),
+    .set_desc_1     (set_desc[1]),
+    .run_desc       (run_desc),
+    .advance        (advance),
+    .span           ({span[7], span[6], span[5], span[4], span[3], span[2], span[1], span[0]}),
+    .pass_load      (pass_load),
+    .pass_next      ({span[next_pass], (next_pass == 3'd0) ? 9'd0 : span[next_pass - 3'd1], span[next_lane_digit],
+                      swap ? swap_inv_points : next_step}),
+    .pass_registers ({pass_span, pass_span_group, pass_span_lane, pass_step})
+  );
+
+  bind dfts_map_port dfts_whitebox_map_port registers (
+    .clk          (lectoure_dfts.clk),
+    .start        (start),
+    .request_next ({map_we, map_wstrb, map_addr, map_wdata}),
+    .request      ({ram_we, ram_wstrb, ram_addr, ram_wdata}),
+    .issued       (issued),
+    .ram_we       (ram_we),
+    .ram_rdata    (ram_rdata),
+    .map_rdata    (map_rdata)
+  );
+
+  bind dfts_regs dfts_whitebox_regs registers (
+    .core_clk    (lectoure_dfts.clk),
+    .axi_clk     (lectoure_dfts.axi_clk),
+    .axi_rst     (axi_rst),
+    .aw_take     (aw_take),
+    .aw_next     (s_axi_awaddr[11:2]),
+    .aw_word     (aw_word),
+    .w_take      (w_take),
+    .w_next      ({s_axi_wdata, s_axi_wstrb}),
+    .w_registers ({w_data, w_strb}),
+    .ar_take     (ar_take),
+    .ar_next     (s_axi_araddr[11:2]),
+    .ar_word     (ar_word),
+    .write_regs  (write_regs),
+    .w_data      (w_data),
+    .w_strb      (w_strb),
+    .enable      (enable),
+    .irq_enable  (irq_enable),
+    .page_size_0 (page_size[0]),
+    .page_size_1 (page_size[1]),
+    .gain_0      ({page_gain1[0], page_gain0[0]}),
+    .gain_1      ({page_gain1[1], page_gain0[1]}),
+    .taper       (taper),
+    .write_start (write_start),
+    .read_start  (read_start),
+    .map_we      (map_we),
+    .map_addr    (map_addr),
+    .map_wdata   (map_wdata),
+    .map_wstrb   (map_wstrb),
+    .map_done    (map_done),
+    .read_value  (read_value),
+    .map_rdata   (map_rdata),
+    .s_axi_rdata (s_axi_rdata)
   );
 
   bind dfts_agu dfts_whitebox_agu whitebox (
@@ -333,9 +432,10 @@ module lectoure_dfts_whitebox_tb;
 
   always @(negedge clk) begin
     if (checks_on) begin
-      reset_cycles += int'(core_reset);
-      idle_cycles  += int'(state_idle);
-      gate_cycles  += int'(gates_idle);
+      reset_cycles    += int'(core_reset);
+      idle_cycles     += int'(state_idle);
+      gate_cycles     += int'(gates_idle);
+      axi_gate_cycles += int'(map_quiet);
     end
   end
 
@@ -371,16 +471,22 @@ module lectoure_dfts_whitebox_tb;
   longint watchdog_cycles;
 
   task automatic check_attached();
-    int units = crossbars + generators + twiddles + multipliers;
+    int units = crossbars + generators + twiddles + multipliers + port_registers + xbar_registers +
+                ctrl_registers + map_port_registers + regs_registers;
     if (banks != 8 || map_rams != 1 || port_clocks != 9)
       report_error($sformatf("checkers at %0d banks, %0d map macros and %0d port clock pairs, not 8, 1 and 9",
                              banks, map_rams, port_clocks));
-    if (gates != 22 || gate_counts[UNIT_GATE] != 4 || gate_counts[BANK_PORT_GATE] != 16 ||
-        gate_counts[MAP_ACCESS_GATE] != 1 || gate_counts[MAP_READ_GATE] != 1)
+    if (gates != 62 || gate_counts[UNIT_GATE] != 4 || gate_counts[BANK_PORT_GATE] != 16 ||
+        gate_counts[MAP_ACCESS_GATE] != 1 || gate_counts[MAP_READ_GATE] != 1 ||
+        gate_counts[CORE_REGISTER_GATE] != 32 || gate_counts[MAP_PORT_REGISTER_GATE] != 2 ||
+        gate_counts[AXI_REGISTER_GATE] != 5 || gate_counts[CONFIG_GATE] != 1)
       report_error($sformatf({"checkers at %0d clock gates (%0d unit, %0d bank port, %0d map port 0,",
-                              " %0d map port 1), not 22 (4, 16, 1, 1)"}, gates, gate_counts[UNIT_GATE],
-                             gate_counts[BANK_PORT_GATE], gate_counts[MAP_ACCESS_GATE],
-                             gate_counts[MAP_READ_GATE]));
+                              " %0d map port 1, %0d core register, %0d map port register, %0d AXI register,",
+                              " %0d configuration), not 62 (4, 16, 1, 1, 32, 2, 5, 1)"}, gates,
+                             gate_counts[UNIT_GATE], gate_counts[BANK_PORT_GATE], gate_counts[MAP_ACCESS_GATE],
+                             gate_counts[MAP_READ_GATE], gate_counts[CORE_REGISTER_GATE],
+                             gate_counts[MAP_PORT_REGISTER_GATE], gate_counts[AXI_REGISTER_GATE],
+                             gate_counts[CONFIG_GATE]));
     // The simulator drops a bind to a missing module without a word, so the
     // RTL runs of make whitebox-test ask for the unit checkers by plusarg.
     if (units == 0 && $test$plusargs("require_units"))
@@ -390,13 +496,28 @@ module lectoure_dfts_whitebox_tb;
     else if (crossbars != 1 || generators != 3 || twiddles != 1 || multipliers != 1)
       report_error($sformatf({"checkers at %0d crossbars, %0d generators, %0d twiddle units and %0d multipliers,",
                               " not 1, 3, 1 and 1"}, crossbars, generators, twiddles, multipliers));
+    if (units > 0 && (port_registers != 8 || xbar_registers != 1 || ctrl_registers != 1 ||
+                      map_port_registers != 1 || regs_registers != 1))
+      report_error($sformatf({"register checkers at %0d bank ports, %0d crossbars, %0d controllers,",
+                              " %0d map ports and %0d register files, not 8, 1, 1, 1 and 1"},
+                             port_registers, xbar_registers, ctrl_registers, map_port_registers,
+                             regs_registers));
   endtask
 
   task automatic end_run();
-    $display("Checks applied in %0d cycles of core reset, %0d idle cycles, %0d with the clock gates and %0d products",
-             reset_cycles, idle_cycles, gate_cycles, products);
-    if (reset_cycles == 0 || idle_cycles == 0 || gate_cycles == 0 || (multipliers > 0 && products == 0))
+    $display("%s", $sformatf({"Checks applied in %0d cycles of core reset, %0d idle cycles,",
+                              " %0d with the clock gates, %0d without AXI traffic and %0d products"},
+                             reset_cycles, idle_cycles, gate_cycles, axi_gate_cycles, products));
+    if (reset_cycles == 0 || idle_cycles == 0 || gate_cycles == 0 || axi_gate_cycles == 0 ||
+        (multipliers > 0 && products == 0))
       report_error("a group of checks never applied");
+    if (port_registers > 0) begin
+      for (int group = 0; group < REGISTER_GROUPS; group++) begin
+        $display("Gated registers of the %s: checked in %0d cycles", group_name(group), group_checks[group]);
+        if (group_checks[group] == 0)
+          report_error($sformatf("the check of the %s never applied", group_name(group)));
+      end
+    end
     for (int group = 0; group < PORT_GROUPS; group++) begin
       $display("Port clock edges of %s: %0d select, %0d trailing, %0d reset", port_group_name(group),
                port_edges[group][0], port_edges[group][1], port_edges[group][2]);
@@ -466,6 +587,22 @@ module lectoure_dfts_whitebox_tb;
     axi_rst_n = 1'b1;
     axi.checking = 1'b1;
     wait_cycles(16);
+    read_after_start();
+  endtask
+
+  // A register read and a map write and read, so that the read registers
+  // of the register file and of the map port load in every run. Block 127
+  // lies outside every band that the runs allocate.
+  task automatic read_after_start();
+    logic [31:0] data;
+    logic [1:0]  resp;
+    axi.read(REG_PAGE0_SIZE, data, resp);
+    if (resp !== RESP_OKAY || data !== 32'd100)
+      report_error($sformatf("read of PAGE0_SIZE after the reset answered %h with %b", data, resp));
+    reg_write(map_reg(0, 127), 32'hA5C3_0F96);
+    axi.read(map_reg(0, 127), data, resp);
+    if (resp !== RESP_OKAY || data !== 32'hA5C3_0F96)
+      report_error($sformatf("map read of block 127 after the reset answered %h with %b", data, resp));
   endtask
 
   // Core reset pin low for the given number of clk edges

@@ -123,7 +123,8 @@ if [ -n "$mutant" ]; then
       expected=("dfts_xbar.sv:4")
       ;;
     110)
-      sed -i "331s/^    end else if (engine_tail != 3${q}d0) begin$/    end else if (1${q}b0) begin/" "$rtl/dfts_ctrl.sv"
+      # the engine tail never counts down, so the engine gate stays open
+      sed -i "s/^    end else if (engine_tail != 3${q}d0) begin$/    end else if (1${q}b0) begin/" "$rtl/dfts_ctrl.sv"
       expected=("dfts_ctrl.sv:2")
       ;;
     *)
@@ -176,8 +177,34 @@ if [ -n "$fault" ]; then
         "$rtl/dfts_sram_256x32.sv"
       expected=("dfts_sram_256x32.sv:16")
       ;;
+    tag_stage)
+      # the tag gate stops one edge early, so stage 3 keeps the tag before
+      # the last one of each run of reads
+      sed -i 's/^    \.enable      (read_valid | tag_valid\[1\] | tag_valid\[2\]),$/    .enable      (read_valid | tag_valid[1]),/' \
+        "$rtl/dfts_xbar.sv"
+      expected=("dfts_xbar.sv:2")
+      ;;
+    span_idle)
+      # the span chain runs only at the swap edge, with the descriptor of
+      # the previous symbol
+      sed -i 's/^    \.enable      (run_state != RUN_IDLE),$/    .enable      (swap),/' "$rtl/dfts_ctrl.sv"
+      expected=("dfts_ctrl.sv:2")
+      ;;
+    config_reset)
+      # the configuration gate loses the AXI reset, so the registers keep
+      # their values through it
+      sed -i 's/^    \.enable      (axi_rst | write_regs),$/    .enable      (write_regs),/' "$rtl/dfts_regs.sv"
+      expected=("dfts_regs.sv:2")
+      ;;
+    early_capture)
+      # the capture gate opens a cycle early, with the select instead of
+      # the issue, and misses the capture of the last read of a run
+      sed -i 's/^    \.enable      (read_issued),$/    .enable      (ram_rd_en),/' "$rtl/dfts_bank_port.sv"
+      expected=("dfts_bank_port.sv:2")
+      ;;
     *)
-      fail "no fault is defined by the name $fault (late_phase, drop_trail, late_gate, reset_trail or reset_trail_map)"
+      fail "no fault is defined by the name $fault (late_phase, drop_trail, late_gate, reset_trail," \
+           "reset_trail_map, tag_stage, span_idle, config_reset or early_capture)"
       ;;
   esac
 fi
@@ -212,6 +239,12 @@ bench=(
   tests/whitebox/dfts_whitebox_agu.sv
   tests/whitebox/dfts_whitebox_twiddle.sv
   tests/whitebox/dfts_whitebox_product.sv
+  tests/whitebox/dfts_whitebox_shadow.sv
+  tests/whitebox/dfts_whitebox_bank_port.sv
+  tests/whitebox/dfts_whitebox_xbar_registers.sv
+  tests/whitebox/dfts_whitebox_ctrl.sv
+  tests/whitebox/dfts_whitebox_map_port.sv
+  tests/whitebox/dfts_whitebox_regs.sv
   tests/whitebox/lectoure_dfts_whitebox_tb.sv
 )
 for file in "${bench[@]}"; do
