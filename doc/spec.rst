@@ -278,8 +278,8 @@ the deselect, so the clock stops low with the word line off. The macro's
 Verilog model and its Liberty view do not show this behaviour.
 
 A read registered at edge t drives ``dout`` after the falling edge that
-follows, and the capture flop, on the ungated ``clk``, takes it at edge
-t+1, the trailing edge. The output is valid only from that falling edge to
+follows, and the capture flop, behind the bank port's capture gate (section
+9.1), takes it at edge t+1, the trailing edge. The output is valid only from that falling edge to
 shortly after the next rising edge that the gate passes. Nothing reads
 ``dout`` later, so the stopped clock has no effect on read data. The hold of
 the capture at edge t+1 rests on the macro's output delay after that edge,
@@ -628,12 +628,12 @@ gates is open while its domain's reset is asserted.
 Register groups of the crossbar, the bank ports, the map port, the
 controller and the register file load only on an enable, and have a gate
 each, listed in the table below. A register gate follows the load enable of
-its group, and the load enable stays on the registers. A gate that is open
-in more cycles than its group loads therefore changes no state, and the
-function never depends on a register gate. Register gates are not opened by
-a reset, except that of the configuration registers, which take their reset
-values through it. Registers with a reset and the handshake flops stay on
-the ungated clocks.
+its group, and the load enable stays on the registers, except for the
+crossbar's tag stages and the controller's span chain (see below). A gate
+that is open in more cycles than its group loads therefore changes no
+state. Register gates are not opened by a reset, except that of the
+configuration registers, which take their reset values through it.
+Registers with a reset and the handshake flops stay on the ungated clocks.
 
 ==============================  ===============================  ==================================
 Gate                            Enable                           Registers
@@ -661,7 +661,8 @@ register file, read data        read start or map done           ``s_axi_rdata``
 The tag stages and the span chain load in every edge that their gate
 passes. A tag stage is read only while its valid flag is set, and its gate
 passes every edge at which a valid tag enters or moves. The span chain is
-recomputed from ``run_desc`` and settles within six edges after a swap. Its
+recomputed from ``run_desc`` and settles within six edges after a swap
+(eight for a plan of more passes than any allowed size has). Its
 gate is open while the controller is not idle, which lasts at least eleven
 edges after every swap, so every pass from the second on loads settled
 spans, as with an ungated chain. The spans loaded at the swap itself belong

@@ -87,8 +87,8 @@ module dfts_ctrl
 
   logic desc_clk;
 
-  // The load enables stay on the registers behind each clock gate of this
-  // unit, so a gate that opens too often changes no state.
+  // The load enables stay on the registers behind the descriptor and pass
+  // gates, so a gate that opens too often changes no state.
   dfts_clock_gate u_desc_clock_gate (
     .clk         (clk),
     .enable      (load_done),
