@@ -697,9 +697,9 @@ against a limit of 1,560 cycles. The cell count is reported as a result.
 
 The requirement estimated about 38,000 cells. The first synthesis of the full
 RTL gave 70,070 cells (run r01), the netlist of release 1.0 has 70,061 and
-that of release 1.1 72,731, and the routed base holds 105,272 standard cells
-besides taps and fill in release 1.0 (run r14) and 109,133 in release 1.1
-(run r24). The
+that of release 1.1 71,634, and the routed base holds 105,272 standard cells
+besides taps and fill in release 1.0 (run r14) and 109,688 in release 1.1
+(run r28). The
 units' trial syntheses of run r01 show where the estimate fell short, as
 listed below. The butterfly computes radix 2, 3 and 5 within each lane, the
 mapper needs eight 16 x 18-bit and four 16 x 17-bit products a beat for its
@@ -854,24 +854,27 @@ is 115 mW at both levels. The SRAM figures rest on the macros' typical
 views, which charge one energy for every clock edge whether the port is
 selected or not, so every figure is an estimate. The groups below come from
 ``flow/power_groups.py`` on the sign-off power output of each release
-(run r22 for release 1.0, r24 for release 1.1).
+(run r22 for release 1.0, r28 for release 1.1). The columns 5bcfe0e give the
+first build of release 1.1, with the SRAM port gates alone (r24).
 
-==========================================  ======  ======  ======  ======
-Group (mW)                                  1.0     1.0 B   1.1     1.1 B
-==========================================  ======  ======  ======  ======
-SRAM stated power                           61.00   61.00   61.00   61.00
-SRAM clock pins                             38.42   40.02   6.65    6.92
-SRAM, rest of own power                     0.19    0.20    0.20    0.20
-Clock tree cells and clock gates            10.82   11.23   10.82   11.28
-Flops and lockup latches                    12.16   12.67   12.27   12.78
-Data buffers, inverters and delay cells     12.94   13.50   12.21   12.73
-Other logic                                 5.34    5.58    5.66    5.90
-Total                                       140.88  144.19  108.81  110.81
-==========================================  ======  ======  ======  ======
+==========================================  ======  ======  =======  =======  ======  ======
+Group (mW)                                  1.0     1.0 B   5bcfe0e  5bcfe0e  1.1     1.1 B
+                                                            base     B
+==========================================  ======  ======  =======  =======  ======  ======
+SRAM stated power                           61.00   61.00   61.00    61.00    61.00   61.00
+SRAM clock pins                             38.42   40.02   6.65     6.92     6.65    6.92
+SRAM, rest of own power                     0.19    0.20    0.20     0.20     0.20    0.20
+Clock tree cells and clock gates            10.82   11.23   10.82    11.28    6.67    6.95
+Flops and lockup latches                    12.16   12.67   12.27    12.78    6.41    6.68
+Data buffers, inverters and delay cells     12.94   13.50   12.21    12.73    12.28   12.82
+Other logic                                 5.34    5.58    5.66     5.90     5.68    5.93
+Total                                       140.88  144.19  108.81   110.81   98.89   100.51
+==========================================  ======  ======  =======  =======  ======  ======
 
 The port clock gates of section 4.1 account for the change of the SRAM clock
 pins. In the workload each bank port is selected in 17.1% of the cycles and
-the map RAM's ports in 0.5% and 1.9%. The remaining levers are the flops on
-ungated clocks (2,397 flops, 7.3 mW in the release 1.1 base, mainly the crossbar,
-the bank ports, the controller and the register file), the depth of the
-clock tree and the buffers of the placement repair (run r23).
+the map RAM's ports in 0.5% and 1.9%. The register gates of section 9.1
+leave 148 flops on ungated clocks (0.44 mW in the base, against 2,397 flops
+and 7.26 mW before) and take 4.15 mW off the clock tree, whose shared part
+falls from 5.27 to 3.15 mW. The largest logic item left is the buffers of
+the placement's timing repair (9.53 mW in the base, run r23).

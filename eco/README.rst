@@ -31,21 +31,25 @@ needed, so ``eco/`` holds no patch.
 
 The rounds of release 1.1 are listed below with sign-off's figures before
 and after each (setup at the slow corner, hold at the fast corner, func mode),
-and the disturbed count against the base's 109,133 standard cells. They run
-on the release 1.1 base, whose SRAM port clock gates changed the netlist and
-the clock tree, so the rounds start from a new database with the same
-scripts (run r24).
+and the disturbed count against the base's 109,688 standard cells. They run
+on the release 1.1 base, whose SRAM port and register clock gates changed
+the netlist and the clock tree, so the rounds start from a new database with
+the same scripts (run r28).
 
 =====  =============================  ==================  =================  ========  =========  ==============  ======
 Round  Changes                        Setup WNS (ns)      Setup TNS (ns)     Failing   Hold (ns)  Disturbed       Record
 =====  =============================  ==================  =================  ========  =========  ==============  ======
-1      sizing on the butterfly,       -0.251 to +0.055    -3.975 to 0        59 to 0   +0.123 to  273 (0.250%)    r24
+1      sizing on the butterfly,       -0.369 to +0.076    -23.62 to 0        161 to 0  +0.123 to  568 (0.518%)    r28
        crossbar to butterfly and                                                       +0.123
-       twiddle paths, 273 cells, 62
+       twiddle paths, 566 cells, 109
        of them moved by legalization
-2      no clock driver left to size,  +0.055 to +0.070    0 to 0             0 to 0    +0.123 to  276 (0.253%)    r24,
-       three cells sized                                                               +0.123                     r27
+2      no clock driver left to size,  +0.076 to +0.096    0 to 0             0 to 0    +0.123 to  577 (0.526%)    r28,
+       17 cells sized                                                                  +0.123                     r29
 =====  =============================  ==================  =================  ========  =========  ==============  ======
+
+The first build of release 1.1 (commit 5bcfe0e, SRAM port gates alone) took
+the same two rounds from -0.251 to +0.055 and +0.070 ns, with 276 cells
+disturbed (r24).
 
 The setup figures before round 1 are the round script's timing on the base's
 sign-off extraction at 12.0 ns; the others are sign-off's slack group.

@@ -47,6 +47,8 @@ r24    5bcfe0e   1.1 eco2, record     +0.070    0.00      +0.123      0         
 r25    b3d6784   release, stopped     --        --        --          --         --     crossings fail
 r26    38cb4d2   release, stopped     --        --        --          --         --     electrical fail
 r27    5bcfe0e   release run, both    +0.070    0.00      +0.123      0          0      45.54% util.
+r28    599e0c1   1.1 base, record     +0.132    0.00      +0.123      0          0      45.44% util.
+r28    599e0c1   1.1 eco2, record     +0.096    0.00      +0.123      0          0      45.46% util.
 =====  ========  ===================  ========  ========  ==========  =========  =====  ===============
 
 Runs r03 to r08 were made while the clock-tree, routing and repair hooks
@@ -80,16 +82,17 @@ sign-off's record groups run on both with ``--record``. Runs r25 and r26 are rel
 stopped, the first on the reset crossing check and the second on the
 port buffer item of the electrical check, with the fixes that followed. Run r27 is ``make signoff
 SIGNOFF_FLAGS=--release`` from a clean checkout of 5bcfe0e, which gave
-SIGNOFF PASS at both levels and is release 1.1; its slacks are stepping B's
-setup and the worse hold of the two. The DRC column is the router's count of violations.
+SIGNOFF PASS at both levels and was the first build of release 1.1; its
+slacks are stepping B's setup and the worse hold of the two. Run r28 adds the
+register clock gates and the tree's leaf clusters, rebuilds both revisions
+and records them, and is the release 1.1 that r29 signs off. The DRC column
+is the router's count of violations.
 
 2. Records
 ==========
 
 Each run has a record ``rNN_*.rst`` in this folder. ``signoff.csv`` keeps
 the recorded figures of both levels, written by the sign-off command with
-``--record``: the base's from r11 (run U), and stepping B's from r18 (ECO
-round 2) with its power figure from the power check run again at 12.0 ns
-(r20, section 1). The release run r20 compared both levels with it.
-``layout.png`` is the routed layout of run U, ``layout_b.png`` that of ECO
-round 2.
+``--record``, now those of release 1.1 from r28. Release 1.0's figures came
+from r11 and r18 and are kept in the history of this file at commit 79305fc.
+``layout.png`` is the routed base of r28, ``layout_b.png`` its ECO round 2.
