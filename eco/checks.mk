@@ -28,14 +28,15 @@ check-eco:
 
 # The base against itself and a legal ECO (four cells resized, two moved, one
 # buffer added, fill moved) must pass with exact figures. Each bad layout must
-# then fail on its own check and on no other.
+# then fail on its own check and on no other. The moved clock sink may sit on
+# a clock gate's own output net, which keeps the name that synthesis gave it.
 ECO_FAULTS := macro_moved stripe_shortened clock_sink_moved clock_function mass_resize truncated missing
 
 ECO_EXPECT_macro_moved       := ^    u_map_ram\.u_sram moved from
 ECO_VERDICT_macro_moved      := ^eco-check: FAIL \(macros\)$$
 ECO_EXPECT_stripe_shortened  := ^      missing  ROUTED met5 3200 \+ SHAPE STRIPE
 ECO_VERDICT_stripe_shortened := ^eco-check: FAIL \(power grid\)$$
-ECO_EXPECT_clock_sink_moved  := ^    clock sink \S+/CLK moved from net clknet_\S+ to net clknet_
+ECO_EXPECT_clock_sink_moved  := ^    clock sink \S+/CLK moved from net \S+ to net \S+
 ECO_VERDICT_clock_sink_moved := ^eco-check: FAIL \(clock tree\)$$
 ECO_EXPECT_clock_function    := ^    tree cell \S+ changed function
 ECO_VERDICT_clock_function   := ^eco-check: FAIL \(clock tree\)$$
