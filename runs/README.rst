@@ -49,6 +49,7 @@ r26    38cb4d2   release, stopped     --        --        --          --        
 r27    5bcfe0e   release run, both    +0.070    0.00      +0.123      0          0      45.54% util.
 r28    599e0c1   1.1 base, record     +0.132    0.00      +0.123      0          0      45.44% util.
 r28    599e0c1   1.1 eco2, record     +0.096    0.00      +0.123      0          0      45.46% util.
+r29    599e0c1   release, stopped     --        --        --          --         --     ECO fault run
 =====  ========  ===================  ========  ========  ==========  =========  =====  ===============
 
 Runs r03 to r08 were made while the clock-tree, routing and repair hooks
@@ -85,8 +86,10 @@ SIGNOFF_FLAGS=--release`` from a clean checkout of 5bcfe0e, which gave
 SIGNOFF PASS at both levels and was the first build of release 1.1; its
 slacks are stepping B's setup and the worse hold of the two. Run r28 adds the
 register clock gates and the tree's leaf clusters, rebuilds both revisions
-and records them, and is the release 1.1 that r29 signs off. The DRC column
-is the router's count of violations.
+and records them. Run r29 is a release run of r28's commit that was
+stopped when a fault run of the ECO check missed its message, and r30 the
+release run of release 1.1 after the fix. The DRC column is the router's
+count of violations.
 
 2. Records
 ==========
