@@ -29,7 +29,8 @@ check-eco:
 # The base against itself and a legal ECO (four cells resized, two moved, one
 # buffer added, fill moved) must pass with exact figures. Each bad layout must
 # then fail on its own check and on no other. The moved clock sink may sit on
-# a clock gate's own output net, which keeps the name that synthesis gave it.
+# a clock gate's own output net, which keeps the name that synthesis gave it,
+# and the resize of 5% rounds up to whole cells, so its share is 5.00x%.
 ECO_FAULTS := macro_moved stripe_shortened clock_sink_moved clock_function mass_resize truncated missing
 
 ECO_EXPECT_macro_moved       := ^    u_map_ram\.u_sram moved from
@@ -40,7 +41,7 @@ ECO_EXPECT_clock_sink_moved  := ^    clock sink \S+/CLK moved from net \S+ to ne
 ECO_VERDICT_clock_sink_moved := ^eco-check: FAIL \(clock tree\)$$
 ECO_EXPECT_clock_function    := ^    tree cell \S+ changed function
 ECO_VERDICT_clock_function   := ^eco-check: FAIL \(clock tree\)$$
-ECO_EXPECT_mass_resize       := ^    5\.000% is above the limit of 4\.0%
+ECO_EXPECT_mass_resize       := ^    5\.00[0-9]% is above the limit of 4\.0%
 ECO_VERDICT_mass_resize      := ^eco-check: FAIL \(disturbed\)$$
 ECO_EXPECT_truncated         := ^eco-check: FAIL, the file ends inside
 ECO_VERDICT_truncated        := $(ECO_EXPECT_truncated)
