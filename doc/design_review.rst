@@ -271,3 +271,98 @@ in the testbench notes.
      - minor
      - The ECO rounds are run again from the release 1.1 base and signed off.
      - ECO rounds and sign-off of stepping B, release 1.1
+
+4. Register Clock Gates
+=======================
+
+The register clock gates of specification section 9.1 were added after the
+SRAM port gates, to cut the clock power of register groups that loaded only
+on an enable but were clocked in every cycle (run r22). The change was
+reviewed against the requirements and the specification by a reviewer who
+had no part in it. The review worked each gate cycle by cycle and ran the
+changed RTL beside the RTL before the change, on the same inputs, with every
+output compared at each falling edge of ``clk``: the eleven runs of the
+locked testbench and four more seeds from a start of zeros and of ones,
+sixteen random runs of one million cycles with random sizes, errors,
+register and map traffic and about 7,100 core and 650 AXI resets, three
+runs with ``test_mode`` and ``scan_en`` toggled at random, and 2.1 million
+cycles in the four-state simulator. No output differed. The harness failed,
+as it must, on a tag gate enable without ``tag_valid[2]`` and on a span gate
+enabled by ``read_start`` alone. The review found no serious fault. Its
+minor findings are given in the table below. It did not cover synthesis,
+layout, timing, power or the netlists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Finding
+     - Severity
+     - Fix
+     - Cover
+   * - 4.1
+     - The specification said that the stopped span chain always holds the
+       values of an ungated one. After a core reset ``run_set`` returns to 1
+       while the controller is idle, so ``run_desc`` changes with the chain
+       stopped, and at the next swap the two differ (300/75/25 against 0/0/0
+       at 50,456 ns in ``test=reset_core``). The function holds for another
+       reason: only pass advances read the chain, the first comes at least
+       ten edges after its swap with the gate open, and the chain settles
+       from any state within six edges.
+     - minor
+     - Section 9.1 and the comment in ``dfts_ctrl`` now rest the argument on
+       pass 1 not reading the spans loaded at a swap, with or without the
+       gate.
+     - locked testbench (``test=reset_core``, every size in
+       ``test=sizes``); internal-state bench span check at every pass
+       advance, fault ``span_idle`` caught
+   * - 4.2
+     - The specification said that the function never depends on a register
+       gate, which does not hold for the tag stages and the span chain,
+       since they keep no load enable.
+     - minor
+     - Section 9.1 names the two exceptions.
+     - internal-state bench tag and span checks, faults ``tag_stage`` and
+       ``span_idle`` caught
+   * - 4.3
+     - Section 4.1 still placed the read capture flop on the ungated
+       ``clk``.
+     - minor
+     - Corrected: it sits behind the bank port's capture gate.
+     - internal-state bench capture check, fault ``early_capture`` caught
+   * - 4.4
+     - The power, gate count, latency and testbench figures of the other
+       documents described the design before the change.
+     - minor
+     - Renewed from runs r28 and r30.
+     - README, specification sections 9.1 and 13, integration notes section
+       4, testbench notes section 7
+   * - 4.5
+     - ``make whitebox-test`` edited mutant 110 at a fixed line of
+       ``dfts_ctrl.sv``, which the change moved.
+     - minor
+     - The edit now matches the line's text.
+     - ``make whitebox-test``
+   * - 4.6
+     - Enables that cross the strip now end at gate clock pins, which sit
+       earlier than the registers' clock pins, and about 2,200 flops move
+       behind gates, which changes the clock latency and the skew between
+       the two clocks. Neither was measured.
+     - minor
+     - Measured on the routed base with sign-off's slow extraction: the
+       worst setup slack at the enable of a new gate is +2.882 ns
+       (``u_ctrl.u_pass_clock_gate``), against +1.533 ns at the input
+       unit's gate. Latency and the tolerated skew between the clocks were
+       measured again (integration notes, section 4).
+     - sign-off ``slack`` and ``clocks`` of release run r30, and ``make
+       clock-skew-budget`` on the layouts of r28
+   * - 4.7
+     - A change that holds a load-following enable at 1 changes no port or
+       register value, so the locked testbench cannot catch such a mutant,
+       and two or three such draws would bring the control score to its
+       bar.
+     - minor
+     - No change. The draw of the changed RTL holds no mutant in a register
+       gate enable, and the testbench alone catches 28 of 30 and 17 of 20.
+     - sign-off ``mutants`` of release run r30

@@ -50,6 +50,7 @@ r27    5bcfe0e   release run, both    +0.070    0.00      +0.123      0         
 r28    599e0c1   1.1 base, record     +0.132    0.00      +0.123      0          0      45.44% util.
 r28    599e0c1   1.1 eco2, record     +0.096    0.00      +0.123      0          0      45.46% util.
 r29    599e0c1   release, stopped     --        --        --          --         --     ECO fault run
+r30    18e8a8a   release run, both    +0.096    0.00      +0.123      0          0      45.46% util.
 =====  ========  ===================  ========  ========  ==========  =========  =====  ===============
 
 Runs r03 to r08 were made while the clock-tree, routing and repair hooks
@@ -88,7 +89,8 @@ slacks are stepping B's setup and the worse hold of the two. Run r28 adds the
 register clock gates and the tree's leaf clusters, rebuilds both revisions
 and records them. Run r29 is a release run of r28's commit that was
 stopped when a fault run of the ECO check missed its message, and r30 the
-release run of release 1.1 after the fix. The DRC column is the router's
+release run after that fix, which gave SIGNOFF PASS at both levels but
+missed the message of another ECO fault run, fixed in 3139415. The DRC column is the router's
 count of violations.
 
 2. Records

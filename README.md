@@ -11,76 +11,94 @@ interrupt, targeted at 80 MHz (base revision) and 83.33 MHz (stepping B).
 
 ![Routed layout of the base revision](runs/layout.png)
 
-The base revision of release 1.1 (commit 5bcfe0e, run r24): set A along the
+The base revision of release 1.1 (commit 599e0c1, run r28): set A along the
 north edge, set B along the south edge, the engine in the channel between
 them, the map RAM in the south-east.
 
 ![Routed layout of stepping B](runs/layout_b.png)
 
 Stepping B of release 1.1, ECO round 2 on that base: the same placement and
-wiring, with 276 cells resized in place.
+wiring, with 577 cells resized in place.
 
 ## Releases
 
 Two releases are kept, each with both revisions. Release 1.1 adds a clock
 gate to every SRAM port, so that a deselected port draws no clock power, and
-holds every pin, the outline, the macros and the power grid of release 1.0.
-The logic at the ports is the same in both.
+to every register group of the bank ports, crossbar, controller, map port
+and register file that loads only on an enable (specification, sections 4.1
+and 9.1). It holds every pin, the outline, the macros and the power grid of
+release 1.0, and the logic at the ports is the same in both.
 
 | Release | Commit | Revision | Core clock | Sign-off |
 |---|---|---|---|---|
 | 1.0 | 79305fc | Base | 12.5 ns (80 MHz) | SIGNOFF PASS, release run r20 |
 | 1.0 | 79305fc | Stepping B | 12.0 ns (83.33 MHz) | SIGNOFF PASS, release run r20 |
-| 1.1 | 5bcfe0e | Base | 12.5 ns (80 MHz) | SIGNOFF PASS, release run r27 |
-| 1.1 | 5bcfe0e | Stepping B | 12.0 ns (83.33 MHz) | SIGNOFF PASS, release run r27 |
+| 1.1 | 3139415 | Base | 12.5 ns (80 MHz) | SIGNOFF PASS, release run r30 of 18e8a8a |
+| 1.1 | 3139415 | Stepping B | 12.0 ns (83.33 MHz) | SIGNOFF PASS, release run r30 of 18e8a8a |
 
 Release 1.0 is rebuilt from commit 79305fc (`git checkout 79305fc && make
-signoff`), whose release run r20 took 164 minutes. Release 1.1 is the
-current flow: `make signoff SIGNOFF_FLAGS=--release` from a clean checkout
-of commit 5bcfe0e (run r27, 192 minutes) rebuilt the base and both ECO
-rounds bit for bit, gave SIGNOFF PASS as release runs at both levels
-(`lectoure_dfts` at 12.5 ns with 30 checks, `lectoure_dfts_b` at 12.0 ns
-with 31) with an empty pending list, and passed every own check of both
-revisions and all 14 fault runs. Release 1.1 is commit 5bcfe0e, and both
-its revisions are signed off at no more than 115 mW. Two earlier release
-runs of release 1.1 were stopped on a failed check (r25: reset crossing,
-r26: an output port without a buffer), and the causes were fixed. In each release the AXI clock is half
-the core clock, and each ECO round's netlist is proved
-equal to the base's (`make equiv-eco`).
+signoff`), whose release run r20 took 164 minutes. Release 1.1 is commit
+3139415, the current flow. Its design, flow and layouts are those of commit
+18e8a8a, from whose clean checkout `make signoff SIGNOFF_FLAGS=--release`
+(run r30, 187 minutes) rebuilt the base and both ECO rounds and gave
+SIGNOFF PASS as release runs at both levels (`lectoure_dfts` at 12.5 ns with
+30 checks, `lectoure_dfts_b` at 12.0 ns with 31)
+with an empty pending list. Every own check of both revisions passed in
+that run except one fault run: the ECO check failed the layout with 5% of
+its cells resized, as it must, but printed 5.001% where the expected message
+held 5.000%, a figure that the new cell count changes. Commit 3139415
+changes only that pattern, and the ECO check with all its fault runs then
+passed on the same layouts. A release run of commit 3139415 itself has not
+been made. An earlier release run of the same design (r29, commit 599e0c1)
+was stopped on another fault run's message, fixed in 18e8a8a. Both revisions of release 1.1 are signed off at no more than
+115 mW.
+
+Release 1.1 was first built on commit 5bcfe0e with the SRAM port gates
+alone, and that build passed its release run r27 at 108.8 mW (base) and
+110.8 mW (stepping B). It is replaced by commit 3139415, which adds the
+register clock gates (run r28), and is kept only as a record. The chip's
+clock tree is balanced to the latency of commit 3139415, whose views carry
+it (integration notes, section 4.2). Two release runs of the first build
+were stopped on a failed check (r25: reset crossing, r26: an output port
+without a buffer), and the causes were fixed. In each release the AXI clock
+is half the core clock, and each ECO round's netlist is proved equal to the
+base's (`make equiv-eco`).
 
 ## Targets and results
 
 The table gives each target against the measured result of each revision in
 both releases. Release 1.0's figures come from the whole runs r11 (base) and
 r18 (stepping B, power and IR drop run again at 12.0 ns), which release run
-r20 repeated. Release 1.1's come from its release run r27 (commit 5bcfe0e),
-which gave the figures that r24 had recorded.
-Power rests on the SRAMs' typical views and stated power, so it is an
-estimate.
+r20 repeated. Release 1.1's come from its release run r30 (commit 18e8a8a),
+which gave the figures that r28 had recorded. Power rests on the SRAMs'
+typical views and stated power, so it is an estimate.
 
 | Target | Limit | 1.0 base | 1.0 stepping B | 1.1 base | 1.1 stepping B |
 |---|---|---|---|---|---|
 | Latency of a 1,200-point symbol | 1,560 cycles | 1,532 | 1,532 | 1,532 | 1,532 |
 | Symbol interval, never-idle source | 5,700 cycles | 1,828 | 1,828 | 1,828 | 1,828 |
-| Power, workload, typical | 115 mW (1.1) | 140.9 mW | 144.2 mW | 108.8 mW | 110.8 mW |
+| Power, workload, typical | 115 mW (1.1) | 140.9 mW | 144.2 mW | 98.9 mW | 100.5 mW |
 | of which SRAM stated / SRAM clock pins | none | 61.0 / 38.4 | 61.0 / 40.0 | 61.0 / 6.7 | 61.0 / 6.9 |
-| of which clock tree / flops / data buffers / other logic | none | 10.8 / 12.2 / 12.9 / 5.3 | 11.2 / 12.7 / 13.5 / 5.6 | 10.8 / 12.3 / 12.2 / 5.7 | 11.3 / 12.8 / 12.7 / 5.9 |
-| Setup, func, ss 100 C | slack >= 0 | +0.156 ns | +0.088 ns | +0.251 ns | +0.070 ns |
+| of which clock tree / flops / data buffers / other logic | none | 10.8 / 12.2 / 12.9 / 5.3 | 11.2 / 12.7 / 13.5 / 5.6 | 6.7 / 6.4 / 12.3 / 5.7 | 7.0 / 6.7 / 12.8 / 5.9 |
+| Setup, func, ss 100 C | slack >= 0 | +0.156 ns | +0.088 ns | +0.132 ns | +0.096 ns |
 | Hold, ff -40 C | slack >= 0 | +0.112 ns | +0.113 ns | +0.123 ns | +0.123 ns |
 | Static IR drop (VDD / VSS) | 3% | 0.12% / 0.10% | 0.13% / 0.10% | 0.085% / 0.070% | 0.085% / 0.070% |
-| Synthesized cells | about 38,000 planned; sign-off ceiling 114,000 | 70,061 | 70,061 | 72,731 | 72,731 |
-| Standard cells after layout | none | 105,272 | 105,272 | 109,133 | 109,133 |
-| Disturbed cells, ECO | 4% of the base | -- | 453 (0.430%) | -- | 276 (0.253%) |
-| Clock gates | none | 4 | 4 | 22 | 22 |
-| Mutants caught by the testbench (all / control) | 85% / 70% | 93% / 80% | same | 93% / 80% | same |
-| Coverage by the testbench (lines / branches) | 90% / 90% | 99.85% / 99.47% | same | 99.85% / 99.47% | same |
+| Synthesized cells | about 38,000 planned; sign-off ceiling 114,000 | 70,061 | 70,061 | 71,634 | 71,634 |
+| Standard cells after layout | none | 105,272 | 105,272 | 109,688 | 109,688 |
+| Disturbed cells, ECO | 4% of the base | -- | 453 (0.430%) | -- | 577 (0.526%) |
+| Clock gates | none | 4 | 4 | 62 | 62 |
+| Mutants caught by the testbench (all / control) | 85% / 70% | 93% / 80% | same | 93% / 85% | same |
+| Coverage by the testbench (lines / branches) | 90% / 90% | 99.85% / 99.47% | same | 99.85% / 96.81% | same |
 | Router DRC / antenna, DRC (kit deck) / LVS | clean | clean | clean | clean | clean |
-| Utilization | 45% | 44.93% | 44.93% | 45.54% | 45.54% |
+| Utilization | 45% | 44.93% | 44.93% | 45.44% | 45.46% |
 
-The power groups are those of `flow/power_groups.py` (runs r22 and r24,
+The power groups are those of `flow/power_groups.py` (runs r22 and r28,
 specification section 13). The tolerated skew between the `clk` and
-`axi_clk` pins is 0.21 ns late and 0.15 ns early in release 1.0, and 0.22 ns
-late and 0.22 ns early in release 1.1 (integration notes, section 4.1).
+`axi_clk` pins is 0.21 ns late and 0.15 ns early in release 1.0, and 0.19 ns
+late and 0.27 ns early in release 1.1 (integration notes, section 4.1).
+Branch coverage fell in release 1.1 because the load enables behind the
+register clock gates take their `else` arm only in scan shift (testbench
+notes, section 8).
 
 ## Status
 
@@ -88,27 +106,31 @@ Closed: the specification, the reference model and its schedule proof, the
 RTL with its testbench, mutants and coverage, the constraints of both modes,
 the flow from synthesis to GDS with a designed clock tree, scan chains and
 met5 supply stripes, the ECO rounds of stepping B, and releases 1.0 and
-1.1, both signed off. In
-release 1.1 every SRAM port has a clock gate that passes the edges of its
-selects, the trailing edge after each and the edges of its reset
-(specification, section 4.1). The change was reviewed (design review,
-section 3), and the internal-state bench checks every gate at every edge,
-with reset cuts and four fault runs. The signal pins are drawn from a table
-of the release 1.0 layout and checked against it (`make final-checks`).
+1.1, both signed off. In release 1.1 every SRAM port has a clock gate that
+passes the edges of its selects, the trailing edge after each and the edges
+of its reset (specification, section 4.1), and 40 register clock gates stop
+the groups that load only on an enable (section 9.1), which leaves 148 flops
+on ungated clocks. Both changes were reviewed (design review, sections 3 and
+4). The internal-state bench checks every SRAM port clock at every edge,
+with reset cuts, and every gated register group against an ungated shadow
+copy, with eight fault runs on the gates. The clock tree takes wider leaf
+clusters (run r23), and its paths are 11 to 14 levels deep. The signal pins
+are drawn from a table of the release 1.0 layout and checked against it
+(`make final-checks`).
 
 Open:
 
-- The flops on ungated clocks (2,397 flops, 7.3 mW in release 1.1: the
-  crossbar, the bank ports, the map port, the controller and the register
-  file) have no clock gates yet. They are the largest lever left, about
-  5 mW by r22's reading.
-- The clock tree is balanced to the mapper and output branches and runs 14
-  to 19 levels deep in release 1.1. Wider sink clusters saved about 1 mW and 0.3 ns of
-  latency in trials on release 1.0 (r23) and are not yet in the flow. No
-  setting of the placement repair saved power without losing setup (r23).
+- Release 1.1 (commit 3139415) has no release run of its own. Its release
+  run r30 was made on commit 18e8a8a, which differs only in the expected
+  message of one ECO fault run, and that fault run missed its message
+  there. The next release run of the current commit closes this.
+- The buffers that the placement's timing repair adds take 9.5 mW of the
+  base, the largest logic item left. No setting of that repair saved power
+  without losing setup in the trials of r23, and the register gates did not
+  touch them.
 - ECO round 1 of release 1.0 is an intermediate round and is not signed off
   (r21). The rounds of release 1.1 had sign-off's slack group each, and the
-  last one its record groups and the release run r27; round 1 of release
+  last one its record groups and the release run r30; round 1 of release
   1.1 is an intermediate round and had no whole run of its own.
 - DRC density is not checked by the block's deck, and the SRAMs are black
   boxes to DRC and LVS; both are left to the chip (integration notes,
@@ -117,17 +139,17 @@ Open:
   partly on random simulation; the project's own equivalence job (`make
   equiv-final`) proves the base's final netlist equal to the RTL, with
   `scan_en` held at 0.
-- Mutants 2, 93, 97, 107 and 110 survive the testbench alone and are shown
+- Mutants 2, 92, 97 and 107 survive the testbench alone and are shown
   unobservable at the ports in the testbench notes (section 7). Mutant 15,
-  the core reset bypass held open, is new logic of release 1.1 and survives
-  it too; the test that catches it is the testbench patch
-  `tests/patches/reset_release_check.patch`, not applied because the
-  testbench is locked (testbench notes, section 7.7). The mutant check
-  passes its bars with them (93% / 80%).
-- The hand-off views of release 1.1 read the worst input port (`in_sof`)
-  44 ps pessimistic against flat timing. The views check, which failed on
-  that before, now fails only a worst port that reads optimistic, as it
-  already did for single ports (`tests/views`).
+  the core reset bypass held open, survives it too; the test that catches it
+  is the testbench patch `tests/patches/reset_release_check.patch`, not
+  applied because the testbench is locked (testbench notes, section 7.7).
+  The mutant check passes its bars with them (93% / 85%).
+- The hand-off views of release 1.1 read the write data ports
+  (`s_axi_wdata`, whose registers now sit behind a clock gate) up to 70 ps
+  pessimistic at the slow corner, and the worst input port (`in_sof`)
+  within 1.2 ps. The views check fails only a worst port that reads
+  optimistic, as it already did for single ports (`tests/views`).
 
 ## Building and testing
 
@@ -138,8 +160,9 @@ The test command is
 which checks the generated tables and test cases, runs the schedule proof and
 the model's tests, the unit benches, the four-state reset check on the RTL,
 the internal-state bench (`tests/whitebox`) on the RTL, on the six mutant
-changes and on the five faults that it must catch (one in the phase
-pipeline, four in the SRAM port clock gates), reads stepping B's sign-off
+changes and on the nine faults that it must catch (one in the phase
+pipeline, four in the SRAM port clock gates, four in the register clock
+gates), reads stepping B's sign-off
 configuration, and runs the testbenches through the sign-off command
 (`signoff run signoff/lectoure_dfts.toml --only lock,design,bench,mutants,coverage`).
 
