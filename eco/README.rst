@@ -44,7 +44,7 @@ Round  Changes                        Setup WNS (ns)      Setup TNS (ns)     Fai
        twiddle paths, 566 cells, 109
        of them moved by legalization
 2      no clock driver left to size,  +0.076 to +0.096    0 to 0             0 to 0    +0.123 to  577 (0.526%)    r28,
-       17 cells sized                                                                  +0.123                     r30
+       17 cells sized                                                                  +0.123                     r30, r31
 =====  =============================  ==================  =================  ========  =========  ==============  ======
 
 The first build of release 1.1 (commit 5bcfe0e, SRAM port gates alone) took

@@ -51,6 +51,7 @@ r28    599e0c1   1.1 base, record     +0.132    0.00      +0.123      0         
 r28    599e0c1   1.1 eco2, record     +0.096    0.00      +0.123      0          0      45.46% util.
 r29    599e0c1   release, stopped     --        --        --          --         --     ECO fault run
 r30    18e8a8a   release run, both    +0.096    0.00      +0.123      0          0      45.46% util.
+r31    36b25bd   release run, both    +0.096    0.00      +0.123      0          0      45.46% util.
 =====  ========  ===================  ========  ========  ==========  =========  =====  ===============
 
 Runs r03 to r08 were made while the clock-tree, routing and repair hooks
@@ -90,7 +91,10 @@ register clock gates and the tree's leaf clusters, rebuilds both revisions
 and records them. Run r29 is a release run of r28's commit that was
 stopped when a fault run of the ECO check missed its message, and r30 the
 release run after that fix, which gave SIGNOFF PASS at both levels but
-missed the message of another ECO fault run, fixed in 3139415. The DRC column is the router's
+missed the message of another ECO fault run, fixed in 3139415. Run r31 is
+the release run of commit 36b25bd, which rebuilt the same layouts, gave
+SIGNOFF PASS at both levels and passed every own check and fault run; its
+slacks are stepping B's setup and the worse hold of the two. The DRC column is the router's
 count of violations.
 
 2. Records

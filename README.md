@@ -33,31 +33,28 @@ release 1.0, and the logic at the ports is the same in both.
 |---|---|---|---|---|
 | 1.0 | 79305fc | Base | 12.5 ns (80 MHz) | SIGNOFF PASS, release run r20 |
 | 1.0 | 79305fc | Stepping B | 12.0 ns (83.33 MHz) | SIGNOFF PASS, release run r20 |
-| 1.1 | 3139415 | Base | 12.5 ns (80 MHz) | SIGNOFF PASS, release run r30 of 18e8a8a |
-| 1.1 | 3139415 | Stepping B | 12.0 ns (83.33 MHz) | SIGNOFF PASS, release run r30 of 18e8a8a |
+| 1.1 | 36b25bd | Base | 12.5 ns (80 MHz) | SIGNOFF PASS, release run r31 |
+| 1.1 | 36b25bd | Stepping B | 12.0 ns (83.33 MHz) | SIGNOFF PASS, release run r31 |
 
 Release 1.0 is rebuilt from commit 79305fc (`git checkout 79305fc && make
 signoff`), whose release run r20 took 164 minutes. Release 1.1 is commit
-3139415, the current flow. Its design, flow and layouts are those of commit
-18e8a8a, from whose clean checkout `make signoff SIGNOFF_FLAGS=--release`
-(run r30, 187 minutes) rebuilt the base and both ECO rounds and gave
+36b25bd, from whose clean checkout `make signoff SIGNOFF_FLAGS=--release`
+(run r31, 171 minutes) rebuilt the base and both ECO rounds and gave
 SIGNOFF PASS as release runs at both levels (`lectoure_dfts` at 12.5 ns with
-30 checks, `lectoure_dfts_b` at 12.0 ns with 31)
-with an empty pending list. Every own check of both revisions passed in
-that run except one fault run: the ECO check failed the layout with 5% of
-its cells resized, as it must, but printed 5.001% where the expected message
-held 5.000%, a figure that the new cell count changes. Commit 3139415
-changes only that pattern, and the ECO check with all its fault runs then
-passed on the same layouts. A release run of commit 3139415 itself has not
-been made. An earlier release run of the same design (r29, commit 599e0c1)
-was stopped on another fault run's message, fixed in 18e8a8a. Both revisions of release 1.1 are signed off at no more than
-115 mW.
+30 checks, `lectoure_dfts_b` at 12.0 ns with 31) with an empty pending list,
+and every own check and all 14 fault runs of both revisions passed. Both
+revisions of release 1.1 are signed off at no more than 115 mW. Later
+commits change documents and records only. Two earlier release runs of
+the same layouts ended without a clean result: r29 (commit 599e0c1) was
+stopped on a fault run's expected message, fixed in 18e8a8a, and r30
+(commit 18e8a8a) gave SIGNOFF PASS at both levels but missed the expected
+message of the ECO check's 5% resize fault run, fixed in 3139415.
 
 Release 1.1 was first built on commit 5bcfe0e with the SRAM port gates
 alone, and that build passed its release run r27 at 108.8 mW (base) and
-110.8 mW (stepping B). It is replaced by commit 3139415, which adds the
+110.8 mW (stepping B). It is replaced by commit 36b25bd, which adds the
 register clock gates (run r28), and is kept only as a record. The chip's
-clock tree is balanced to the latency of commit 3139415, whose views carry
+clock tree is balanced to the latency of commit 36b25bd, whose views carry
 it (integration notes, section 4.2). Two release runs of the first build
 were stopped on a failed check (r25: reset crossing, r26: an output port
 without a buffer), and the causes were fixed. In each release the AXI clock
@@ -69,7 +66,7 @@ base's (`make equiv-eco`).
 The table gives each target against the measured result of each revision in
 both releases. Release 1.0's figures come from the whole runs r11 (base) and
 r18 (stepping B, power and IR drop run again at 12.0 ns), which release run
-r20 repeated. Release 1.1's come from its release run r30 (commit 18e8a8a),
+r20 repeated. Release 1.1's come from its release run r31 (commit 36b25bd),
 which gave the figures that r28 had recorded. Power rests on the SRAMs'
 typical views and stated power, so it is an estimate.
 
@@ -120,17 +117,13 @@ are drawn from a table of the release 1.0 layout and checked against it
 
 Open:
 
-- Release 1.1 (commit 3139415) has no release run of its own. Its release
-  run r30 was made on commit 18e8a8a, which differs only in the expected
-  message of one ECO fault run, and that fault run missed its message
-  there. The next release run of the current commit closes this.
 - The buffers that the placement's timing repair adds take 9.5 mW of the
   base, the largest logic item left. No setting of that repair saved power
   without losing setup in the trials of r23, and the register gates did not
   touch them.
 - ECO round 1 of release 1.0 is an intermediate round and is not signed off
   (r21). The rounds of release 1.1 had sign-off's slack group each, and the
-  last one its record groups and the release run r30; round 1 of release
+  last one its record groups and the release runs r30 and r31; round 1 of release
   1.1 is an intermediate round and had no whole run of its own.
 - DRC density is not checked by the block's deck, and the SRAMs are black
   boxes to DRC and LVS; both are left to the chip (integration notes,
