@@ -39,7 +39,7 @@ the same scripts (run r28).
 =====  =============================  ==================  =================  ========  =========  ==============  ======
 Round  Changes                        Setup WNS (ns)      Setup TNS (ns)     Failing   Hold (ns)  Disturbed       Record
 =====  =============================  ==================  =================  ========  =========  ==============  ======
-1      sizing on the butterfly,       -0.369 to +0.076    -23.62 to 0        161 to 0  +0.123 to  568 (0.518%)    r28
+1      sizing on the butterfly,       -0.369 to +0.076    -23.62 to 0        161 to 0  +0.123 to  568 (0.518%)    r28, r32
        crossbar to butterfly and                                                       +0.123
        twiddle paths, 566 cells, 109
        of them moved by legalization

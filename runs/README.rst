@@ -52,6 +52,7 @@ r28    599e0c1   1.1 eco2, record     +0.096    0.00      +0.123      0         
 r29    599e0c1   release, stopped     --        --        --          --         --     ECO fault run
 r30    18e8a8a   release run, both    +0.096    0.00      +0.123      0          0      45.46% util.
 r31    36b25bd   release run, both    +0.096    0.00      +0.123      0          0      45.46% util.
+r32    36b25bd   eco1 (1.1), whole    +0.076    0.00      +0.123      0          0      45.46% util.
 =====  ========  ===================  ========  ========  ==========  =========  =====  ===============
 
 Runs r03 to r08 were made while the clock-tree, routing and repair hooks
@@ -94,7 +95,8 @@ release run after that fix, which gave SIGNOFF PASS at both levels but
 missed the message of another ECO fault run, fixed in 3139415. Run r31 is
 the release run of commit 36b25bd, which rebuilt the same layouts, gave
 SIGNOFF PASS at both levels and passed every own check and fault run; its
-slacks are stepping B's setup and the worse hold of the two. The DRC column is the router's
+slacks are stepping B's setup and the worse hold of the two. Run r32 is the
+whole sign-off run of ECO round 1 of release 1.1, which passed. The DRC column is the router's
 count of violations.
 
 2. Records

@@ -122,9 +122,9 @@ Open:
   without losing setup in the trials of r23, and the register gates did not
   touch them.
 - ECO round 1 of release 1.0 is an intermediate round and is not signed off
-  (r21). The rounds of release 1.1 had sign-off's slack group each, and the
-  last one its record groups and the release runs r30 and r31; round 1 of release
-  1.1 is an intermediate round and had no whole run of its own.
+  (r21). Both rounds of release 1.1 are: round 1 gave SIGNOFF PASS in its
+  own whole run r32 (+0.076 ns, 675 cells changed), and round 2, stepping
+  B, in the release runs r30 and r31.
 - DRC density is not checked by the block's deck, and the SRAMs are black
   boxes to DRC and LVS; both are left to the chip (integration notes,
   section 8).
