@@ -86,7 +86,9 @@ alone, except the fields marked core, which follow the core state.
 =========  ==============  ======  ============  ===============================================
 Offset     Name            Access  Reset         Fields
 =========  ==============  ======  ============  ===============================================
-0x000      CTRL            RW      0x0000_0000   0 ENABLE: accept new symbols
+0x000      CTRL            RW      0x0000_0000   0 ENABLE: accept new symbols;
+                                                 1 FLAT_SINGLE (A1, B1 only):
+                                                 one-block clusters untapered
 0x004      STATUS          RO      0x0000_0000   0 PAGE: current map page; 1 FLIP_PENDING;
                                                  2 BUSY (core): a symbol is in flight;
                                                  3 CORE_RESET (core): the core is in reset
@@ -103,6 +105,10 @@ Offset     Name            Access  Reset         Fields
 0x400      MAP             RW      undefined     256 words, word 128 P + b at 0x400 + 4 (128 P + b)
 to 0x7FC
 =========  ==============  ======  ============  ===============================================
+
+``CTRL.FLAT_SINGLE`` exists on revisions A1 and B1 alone (specification,
+sections 6.3 and 14). On A0 and B0 bit 1 of CTRL is reserved, so software
+tells the revisions apart by writing the bit as 1 and reading it back.
 
 The page toggles on a transfer with ``in_sos`` and ``in_sof``. After an AXI
 reset the page is 0, so software prepares page 1 for the first subframe
@@ -137,8 +143,12 @@ CTRL.ENABLE cleared while a symbol loads    The symbol completes. The next symbo
                                             ENABLE is set again.
 CTRL.ENABLE set and a first pair offered    The pair is taken once the set is free. The enable
                                             is sampled only at a symbol's first pair.
-A register write after a symbol's first     The symbol keeps the descriptor captured at its first
-pair                                        pair.
+A register write after a symbol's first     The symbol keeps the page, size, gains and taper
+pair                                        captured at its first pair.
+A write of ``CTRL.FLAT_SINGLE`` while a     Each one-block cluster of the symbol is sent with
+symbol is in flight (A1, B1)                the old or the new value, whole. The order is free.
+                                            The mapper samples the bit at each block's first
+                                            beat, so no block mixes the two.
 A core reset during a map access            The access completes normally.
 An AXI reset during a map access            The access is done whole or not at all, and no
                                             response is given.

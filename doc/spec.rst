@@ -19,6 +19,8 @@ type-1 allocation, and streams the whole 1,200-subcarrier band to the IFFT.
 The block is a flat sky130hd design with nine SRAM macros. It is signed off at
 80 MHz (12.5 ns) on the base revision and at 83.33 MHz (12.0 ns) on stepping
 B, which is reached by timing ECO rounds on the routed base database.
+Release 1.2 adds spare cells to the base and a metal-only functional change
+of both revisions, which gives four revisions (section 14).
 
 The ports, the register map and the outcome of colliding requests are given
 in the interface specification (Lectoure-DFTS interface, all sections). This
@@ -160,8 +162,8 @@ When a pair with ``in_sos`` is transferred, the following happens in order.
 
 The descriptor travels with the symbol through the engine and the mapper.
 Register writes, page flips and AXI resets after that transfer never change
-a symbol already accepted. Map entries are not part of the descriptor (see
-section 6.1).
+a symbol already accepted. Map entries and ``CTRL.FLAT_SINGLE`` are not part
+of the descriptor (sections 6.1 and 6.3).
 
 3.3 Normal symbol
 -----------------
@@ -570,6 +572,16 @@ and the factor is f = floor((G_c w + 16384) / 32768). Taper weights can be
 set up to 65535, so w has up to 17 bits and f up to 18 bits. Each component of the
 output is sat16(floor((x f + 128) / 256)), where x is the bin's component.
 
+On revisions A1 and B1 (section 14), a block with FIRST and LAST both set
+gets w = 32768 while ``CTRL.FLAT_SINGLE`` is set, so that a one-block
+cluster is sent untapered. The factor and every other block are unchanged.
+The mapper samples the bit once per block, in the cycle in which it takes
+the block's map entry (its first beat), and all three beats of the block use
+that value, even when an output stall holds the issue inside the block. A
+symbol in flight when the bit changes may therefore see the old value at one
+of its one-block clusters and the new value at another. On A0 and B0 the bit
+does not exist and the first rule always applies.
+
 6.4 Output unit
 ---------------
 
@@ -684,6 +696,12 @@ held at 1 in shift mode. The scan ports are declared in the RTL with
 ``scan_out`` tied low until the chains are stitched. The stitched chain ends
 in an AND gate with ``test_mode``, so that ``scan_out`` stays low, never
 unknown, in functional operation.
+
+The spare flops of section 14.3 are the only flops off the chains. A flop is
+exempt exactly when its name starts with ``spare_`` and its clock, data,
+scan data and scan enable pins are all on the low output of a tie cell. A
+spare flop that an ECO takes into use loses that exemption and must be on a
+chain, with its scan enable on ``scan_en``.
 
 9.3 Lanes
 ---------
@@ -878,3 +896,77 @@ leave 148 flops on ungated clocks (0.44 mW in the base, against 2,397 flops
 and 7.26 mW before) and take 4.15 mW off the clock tree, whose shared part
 falls from 5.27 to 3.15 mW. The largest logic item left is the buffers of
 the placement's timing repair (9.53 mW in the base, run r23).
+
+14. Revisions A1 and B1
+=======================
+
+14.1 Revisions
+--------------
+
+Release 1.2 has four revisions. A0 and B0 are the base and stepping B of
+the earlier releases, built by the same flow with spare cells added to the
+base. A1 and B1 add the ``CTRL.FLAT_SINGLE`` function to A0 and B0 by a
+change of the metal and via layers alone, so that a chip whose base layers
+are committed can take it.
+
+========  ============================  ===================================  ==========
+Revision  Sign-off level                Made from                            ``clk``
+========  ============================  ===================================  ==========
+A0        ``lectoure_dfts``             the RTL and the flow, with spares    12.5 ns
+B0        ``lectoure_dfts_b``           A0's routed database, timing ECO     12.0 ns
+A1        ``lectoure_dfts_a1``          A0's routed database, metal-only     12.5 ns
+B1        ``lectoure_dfts_b1``          B0's routed database, metal-only     12.0 ns
+========  ============================  ===================================  ==========
+
+The RTL, testbench and scripts of A0 and B0 stay in the tree unchanged. The
+change is kept as patches of the RTL and testbench that the build applies to
+copies (``eco/flat_single``), and as one script that makes it on a routed
+database. Software tells the revisions apart by writing ``CTRL.FLAT_SINGLE``
+and reading it back: it reads 1 on A1 and B1 and 0 on A0 and B0.
+
+14.2 FLAT_SINGLE
+----------------
+
+``CTRL`` bit 1 is read-write, reset to 0 by ``axi_rst_n`` and written under
+byte strobe 0, like ``ENABLE``. While it is clear the function is that of A0
+and B0. Its effect on the weights is given in section 6.3. The bit does not
+take part in a symbol's descriptor, and its timing against a symbol in
+flight is given in the interface specification (section 4).
+
+In the RTL the bit is a register of the configuration group in
+``dfts_regs``, on the configuration clock gate, and reaches ``dfts_mapper``
+directly, since ``axi_clk`` is synchronous to ``clk``. The mapper clears
+FIRST and LAST of an entry that has both set while the bit is set, as the
+entry is taken, so the block is issued and weighted as a middle block.
+
+14.3 Spare cells
+----------------
+
+The base holds clusters of unused cells named ``spare_*``, placed after
+global placement, from which a later change of the metal layers builds new
+logic. The floorplan document (Lectoure-DFTS floorplan, section 9) gives
+their mix, count, area and placement, and the distance from any logic cell
+to its nearest cluster. Every input of an unused spare, the clock, data,
+scan data and scan enable of a spare flop included, is on the low output of
+the cluster's tie cell, and no spare output has a load. Spares carry no
+function, so they are left out of the cell count that the disturbed limit of
+section 12.2 is taken from, and they are counted apart in the utilization,
+cell and power figures.
+
+The timing ECO rounds of B0 keep every spare in its master, place and
+orientation, so that B0 has the same spares as A0 for B1.
+
+14.4 Metal-only change
+----------------------
+
+The change is made on the final database of A0 (for A1) and of B0 (for B1)
+by one script. It finds the registers of the change by name, since the
+register names are kept by synthesis and by every ECO round, while net and
+gate names are not. It builds the new logic from the nearest free spare of
+each function, joins the spare flop to a configuration clock net of
+``axi_clk`` and to a scan chain, reroutes only the nets that it touched, and
+repairs antenna faults with spare diodes. No cell is added, removed, moved
+or resized, fill cells included, so only wires and vias on met1 to met4
+change. The floorplan document (section 10) gives the method, and sign-off
+of A1 and B1 holds the base layers, ports, pins, pin order and outline to
+their start and proves the result equal to the patched RTL.
