@@ -366,3 +366,115 @@ layout, timing, power or the netlists.
      - No change. The draw of the changed RTL holds no mutant in a register
        gate enable, and the testbench alone catches 28 of 30 and 17 of 20.
      - sign-off ``mutants`` of release run r30
+
+5. Spare Cells and the Metal-only Change
+========================================
+
+The plan of release 1.2 (specification, sections 6.3, 9.2 and 14, interface
+specification, sections 3 and 4, and floorplan document, sections 9 and 10)
+was read before the flow work by a reviewer who had no part in it and had
+only the requirements and the plan. The reviewer worked the spare mix
+against the change, the cluster grid against the release 1.1 placement, the
+entry flops of the mapper against their netlist and the drive of the new
+nets at the slow corner. The findings and their fixes are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - 5.1
+     - Step 3 of the method moved every functional load of the entry flops
+       for FIRST and LAST, their own hold muxes included. An entry 0xF held
+       at beat 0 without credits while CTRL goes to 0x3 and back to 0x1
+       would then be reloaded as 00 and sent untapered, and the entry flops'
+       next state would differ from the patched RTL.
+     - serious
+     - Each entry flop keeps its hold mux and its scan inputs. Only the
+       loads that reach the first pipeline stage and the block's FIRST and
+       LAST registers move (floorplan document, section 10.1).
+     - sign-off ``equiv`` of A1 and B1; bench run of the bit changed with
+       the output stalled (test patch)
+   * - 5.2
+     - The 250 um distance held for the channel only. On the release 1.1
+       placement 740 logic cells lay farther from the grid's clusters: 526
+       under the map RAM (up to 524 um) and 214 in the bank gaps at the core
+       edges (up to 591 um). The register file's centre fell inside the map
+       RAM.
+     - serious
+     - Clusters are added at the farthest logic cell until every logic
+       cell is within 230 um, and a unit centre inside a macro's keep-out
+       moves out of it (section 9.2).
+     - ``make check-spares`` on the base, with its fault run
+   * - 5.3
+     - The new nets had no drive rule. The ``FLAT_SINGLE`` flop
+       (``sdfxtp_1``) driving the mapper's gates some 175 um away would
+       reach 0.61 to 0.70 ns of slew against the 0.5 ns limit.
+     - serious
+     - The bit reaches the mapper through a spare ``buf_4``.
+     - sign-off ``electrical`` and ``slack`` of A1 and B1
+   * - 5.4
+     - The cluster count did not follow the stated rule: the bank gap
+       points lie more than 20 um from a bank and are kept, which gives 131
+       grid clusters and not 123.
+     - minor
+     - The figures follow the rule, with the cover clusters added.
+     - ``make check-spares`` prints the count
+   * - 5.5
+     - One cluster could not build a control bit with its decode and
+       read-back: the change takes 18 gates, with four ``nor4`` where a
+       cluster has one.
+     - minor
+     - The four unit clusters hold a control mix with three ``nor4``, two
+       ``and4`` and two ``buf_4`` among 27 cells (section 9.1). The copied
+       cone passes buffers and folds inverter chains, so it needs no kind
+       outside the mix.
+     - the metal-only change's log, which lists each spare taken with its
+       distance
+
+The plan was also reviewed once before it was taken up, and its findings
+were fixed in the plan itself. Each is given below with the test or run
+that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 56
+
+   * - No.
+     - Finding and fix
+     - Cover
+   * - 5.6
+     - The register run of release 1.1 writes CTRL with every strobe and
+       knows bit 0 alone, so it fails on the new bit. It runs unpatched on
+       the patched RTL as an expected failure on exactly that error.
+     - ``make compat-test``
+   * - 5.7
+     - Spare flops sit off the scan chains. The scan section exempts exactly
+       the unused ``spare_`` flops whose clock, data, scan data and scan
+       enable are tied, and the flop that the change takes joins a chain.
+     - the chain tracer and ``make check-floorplan`` with the untied-spare
+       fault run; scan shift simulation of A1 and B1
+   * - 5.8
+     - A register write between the beats of a block could split it into
+       tapered and untapered beats. The mapper samples the bit once per
+       block, as it takes the entry.
+     - bench run of the bit changed during a mid-block stall (test patch)
+   * - 5.9
+     - A committed netlist of the change would not apply to B0, whose gate
+       and net names differ. No netlist is committed, and the script finds
+       the registers by name on each database.
+     - A1 and B1 made by one script (``make metal-eco``)
+   * - 5.10
+     - The spare-cell plan itself needed a review.
+     - this section, findings 5.1 to 5.5
+   * - 5.11
+     - Antenna diodes, the disturbed count and rerouting: new diodes would
+       change the base layers, spares must stay out of the 4% count, and
+       only touched nets may be rerouted.
+     - spare diodes in the mix; ``make check-eco`` leaves spares out and
+       fails on a changed spare; sign-off ``frozen`` (``base_layers``) and
+       its ``nets_rerouted`` figure for A1 and B1
