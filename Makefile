@@ -39,7 +39,7 @@ export SDC_HELPER_DIR := /opt/signoff
 export TECH_LEF       := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
 
 .PHONY: all synth views floorplan place cts grt route final gds place-timing final-timing ci-flow early \
-        check-floorplan check-floorplan-fault image route-image defs netlist clean
+        check-floorplan check-floorplan-fault check-spares check-spares-fault image route-image defs netlist clean
 
 .DEFAULT_GOAL := all
 
@@ -99,7 +99,7 @@ ORFS_KEEP = -o $(RESULTS_DIR)/1_2_yosys.v -o $(RESULTS_DIR)/1_2_yosys.sdc
 # the stage that it affects.
 FLOW_CONFIG   := $(PROJECT_DIR)/flow/config.mk
 PLACE_SOURCES := $(addprefix $(PROJECT_DIR)/flow/,macros.tcl tapcell.tcl pins_fixed.tcl pins_release_1_0.tsv pdn.tcl \
-                   pdn_check.tcl scan_swap.tcl scan_stitch.tcl padding.tcl) $(FLOW_CONFIG)
+                   pdn_check.tcl scan_swap.tcl scan_stitch.tcl spares.tcl padding.tcl) $(FLOW_CONFIG)
 CTS_SOURCES   := $(addprefix $(PROJECT_DIR)/flow/,padding.tcl cts_repair.tcl) $(FLOW_CONFIG)
 GRT_SOURCES   := $(addprefix $(PROJECT_DIR)/flow/,route_setup.tcl antennas.tcl) $(FLOW_CONFIG)
 
@@ -218,6 +218,31 @@ check-floorplan-fault: $(RESULTS_DIR)/3_place.odb
 	test $$status -eq 1 && grep -q "without a lockup latch" $(REPORTS_DIR)/check_floorplan_fault.log \
 	  && echo "check-floorplan-fault: the check failed on the bad input, as it must"
 
+# Spare clusters of a DEF, by default the base's final layout. The DEF is no
+# prerequisite, so that the check never starts the flow.
+SPARES_DEF       ?= $(RESULTS_DIR)/6_final.def
+SPARES_FAULT_DIR ?= $(PROJECT_DIR)/build/faults
+SPARES_CHECK      = $(PYTHON_EXE) $(PROJECT_DIR)/flow/check_spares.py \
+                    --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+                    $(foreach lef,$(SRAM_LEFS),--lef $(lef))
+
+check-spares:
+	$(SPARES_CHECK) $(SPARES_DEF)
+
+# The same on a copy with cluster 0 moved 600 um east, off its grid point and
+# away from the core's south-west corner: it must fail on that cluster.
+check-spares-fault:
+	mkdir -p $(SPARES_FAULT_DIR)
+	awk '/^UNITS DISTANCE MICRONS/ { dbu = $$4 } \
+	     $$1 == "-" && index($$2, "spare_0_") == 1 { \
+	       for (i = 3; i < NF; i++) if ($$i == "PLACED" || $$i == "FIXED") { $$(i + 2) += 600 * dbu; moved++ } } \
+	     { print } \
+	     END { if (!moved) { print "check-spares-fault: no cell of cluster 0 to move" > "/dev/stderr"; exit 1 } }' \
+	  $(SPARES_DEF) > $(SPARES_FAULT_DIR)/spare_moved.def
+	bash $(PROJECT_DIR)/tests/expect_fail.sh $(SPARES_FAULT_DIR)/check_spares.log \
+	  '^FAIL: cluster 0 is centred at .* from its grid point' \
+	  $(SPARES_CHECK) $(SPARES_FAULT_DIR)/spare_moved.def
+
 clean:
 	rm -rf $(BUILD_DIR)
 
@@ -227,4 +252,5 @@ clean:
 
 include eco/eco.mk
 include eco/checks.mk
+include eco/flat_single/flat_single.mk
 -include flow/handoff.mk

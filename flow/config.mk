@@ -66,6 +66,9 @@ export PIN_TABLE           = $(PROJECT_DIR)/flow/pins_release_1_0.tsv
 
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 
+# Spare cell clusters join the placed logic before its legalization.
+export POST_GLOBAL_PLACE_TCL         = $(PROJECT_DIR)/flow/spares.tcl
+
 export PLACE_DENSITY   = 0.40
 
 # The placer holds the routing demand to 85% of the capacity, so that the tree
