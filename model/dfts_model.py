@@ -405,11 +405,17 @@ def latency(n_rb, overlap_rule=None):
 # Mapper
 # ----------------------------------------------------------------------------
 
-def taper_weight(taper, entry, i):
-    """Taper weight w of subcarrier i (0 ... 11) of an allocated block."""
+def taper_weight(taper, entry, i, flat_single=False):
+    """Taper weight w of subcarrier i (0 ... 11) of an allocated block.
+
+    flat_single is CTRL.FLAT_SINGLE of revisions A1 and B1, under which a
+    block that is both the first and the last of its cluster is untapered.
+    """
     first = bool(entry & FIRST_BIT)
     last = bool(entry & LAST_BIT)
     if first and last:
+        if flat_single:
+            return 32768
         return (taper[i] * taper[11 - i] + 16384) >> 15
     if first:
         return taper[i]
@@ -418,14 +424,15 @@ def taper_weight(taper, entry, i):
     return 32768
 
 
-def mapper(bins, n_rb, entries, gain0, gain1, taper, stats=None):
+def mapper(bins, n_rb, entries, gain0, gain1, taper, stats=None, flat_single=False):
     """Map the bins of one symbol into the band.
 
     entries holds the 100 map entries of resource blocks 0 ... 99 (bits 31:4
     are ignored), gain0 and gain1 are G_0 and G_1 (256 is 1.0) and taper the
-    twelve weights T[0] ... T[11] (32768 is 1.0). Returns 300 beats, each a
-    list of four samples (subcarriers 4b ... 4b+3). stats["mapper_sat"]
-    counts saturated components.
+    twelve weights T[0] ... T[11] (32768 is 1.0). flat_single is the value of
+    CTRL.FLAT_SINGLE that every block of the symbol sees (off on A0 and B0).
+    Returns 300 beats, each a list of four samples (subcarriers 4b ...
+    4b+3). stats["mapper_sat"] counts saturated components.
     """
     m = points(n_rb)
     if len(bins) != m:
@@ -446,7 +453,7 @@ def mapper(bins, n_rb, entries, gain0, gain1, taper, stats=None):
             if f >= m:
                 band.append((0, 0))
                 continue
-            factor = (gain * taper_weight(taper, entry, i) + 16384) >> 15
+            factor = (gain * taper_weight(taper, entry, i, flat_single) + 16384) >> 15
             scaled = [(component * factor + 128) >> 8 for component in bins[f]]
             result = (sat16(scaled[0]), sat16(scaled[1]))
             _count(stats, "mapper_sat", (result[0] != scaled[0]) + (result[1] != scaled[1]))
@@ -461,10 +468,10 @@ def zero_symbol():
     return [[(0, 0)] * 4 for _ in range(BEATS)]
 
 
-def precode(samples, n_rb, entries, gain0, gain1, taper, stats=None):
+def precode(samples, n_rb, entries, gain0, gain1, taper, stats=None, flat_single=False):
     """Engine and mapper of one symbol: the 300 output beats."""
     _, bins = engine(samples, n_rb, stats)
-    return mapper(bins, n_rb, entries, gain0, gain1, taper, stats)
+    return mapper(bins, n_rb, entries, gain0, gain1, taper, stats, flat_single)
 
 
 # ----------------------------------------------------------------------------

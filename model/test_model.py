@@ -153,6 +153,49 @@ def test_mapper_saturates():
     assert stats["mapper_sat"] == 24
 
 
+def test_mapper_flat_single():
+    # T[i] T[11-i] lies far from 2^30 for every i, so each untapered
+    # subcarrier shows.
+    steep = [0, 65535, 4096, 65535, 1, 49152, 65535, 2, 65535, 16384, 65535, 65535]
+    bins = [(100 * (f + 1), -50 * (f + 1)) for f in range(60)]
+    entries = [0] * 100
+    entries[2] = dm.ALLOC_BIT | dm.FIRST_BIT | dm.LAST_BIT
+    entries[5] = dm.ALLOC_BIT | dm.CLUSTER_BIT | dm.FIRST_BIT
+    entries[6] = dm.ALLOC_BIT | dm.CLUSTER_BIT
+    entries[7] = dm.ALLOC_BIT | dm.CLUSTER_BIT | dm.LAST_BIT
+    entries[9] = dm.ALLOC_BIT | dm.CLUSTER_BIT | dm.FIRST_BIT | dm.LAST_BIT
+    gains = (300, 520)
+
+    weights = [dm.taper_weight(steep, entries[2], i) for i in range(12)]
+    assert weights == [0, 131068, 2048, 131068, 0, 98303, 98303, 0, 131068, 2048, 131068, 0]
+    assert [dm.taper_weight(steep, entries[2], i, True) for i in range(12)] == [32768] * 12
+    for entry in entries[5:8]:
+        for i in range(12):
+            assert dm.taper_weight(steep, entry, i, True) == dm.taper_weight(steep, entry, i)
+
+    tapered = dm.mapper(bins, 5, entries, *gains, steep)
+    assert dm.mapper(bins, 5, entries, *gains, steep, flat_single=False) == tapered
+    flat = dm.mapper(bins, 5, entries, *gains, steep, flat_single=True)
+
+    # Each one-block cluster is sent as a middle block with its own gain,
+    # and every other beat is unchanged.
+    middle = list(entries)
+    middle[2] = dm.ALLOC_BIT
+    middle[9] = dm.ALLOC_BIT | dm.CLUSTER_BIT
+    assert flat == dm.mapper(bins, 5, middle, *gains, steep)
+    for b in range(300):
+        if b // 3 in (2, 9):
+            assert flat[b] != tapered[b]
+        else:
+            assert flat[b] == tapered[b]
+    assert flat[6][0] == ((100 * 300 + 128) >> 8, (-50 * 300 + 128) >> 8)
+    assert flat[27][0] == ((4900 * 520 + 128) >> 8, (-2450 * 520 + 128) >> 8)
+
+    samples = [(1000 * (n % 7) - 3000, 500 - 250 * (n % 5)) for n in range(60)]
+    assert dm.precode(samples, 5, entries, *gains, steep, flat_single=True) == \
+        dm.mapper(dm.engine(samples, 5)[1], 5, middle, *gains, steep)
+
+
 # ----------------------------------------------------------------------------
 # Schedule proof and generated cases
 # ----------------------------------------------------------------------------
