@@ -64,11 +64,11 @@ set core_y1 [expr {[$core yMax] / double($dbu)}]
 set pitch_x [expr {($core_x1 - $core_x0) / $grid_columns}]
 set pitch_y [expr {($core_y1 - $core_y0) / $grid_rows}]
 
-set macro_boxes {}
+set ::macro_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] eq "BLOCK"} {
     set box [$inst getBBox]
-    lappend macro_boxes [list \
+    lappend ::macro_boxes [list \
       [expr {[$box xMin] / double($dbu) - $macro_margin}] [expr {[$box yMin] / double($dbu) - $macro_margin}] \
       [expr {[$box xMax] / double($dbu) + $macro_margin}] [expr {[$box yMax] / double($dbu) + $macro_margin}]]
   }
@@ -80,7 +80,7 @@ for {set row 0} {$row < $grid_rows} {incr row} {
     set x [expr {$core_x0 + ($column + 0.5) * $pitch_x}]
     set y [expr {$core_y0 + ($row + 0.5) * $pitch_y}]
     set inside 0
-    foreach box $macro_boxes {
+    foreach box $::macro_boxes {
       lassign $box x0 y0 x1 y1
       if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
         set inside 1
