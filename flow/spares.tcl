@@ -142,7 +142,15 @@ foreach unit {u_regs u_mapper} {
 # the grid's reach, so a cluster is added at the farthest logic cell until
 # every one is within the cover distance. It is 20 um inside the limit of
 # 250 um, for the legalization of the clusters.
+# Global placement leaves some cells over the macros, which legalization
+# moves to their edges, so those are left out of the cover.
 set cover_distance 230.0
+set macro_outlines {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "BLOCK"} {
+    lappend macro_outlines [$inst getBBox]
+  }
+}
 set logic_points {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -150,8 +158,17 @@ foreach inst [$block getInsts] {
     continue
   }
   set box [$inst getBBox]
-  lappend logic_points [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
-                             [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set over_macro 0
+  foreach outline $macro_outlines {
+    if {$x > [$outline xMin] && $x < [$outline xMax] && $y > [$outline yMin] && $y < [$outline yMax]} {
+      set over_macro 1
+    }
+  }
+  if {!$over_macro} {
+    lappend logic_points [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  }
 }
 
 set nearest {}
