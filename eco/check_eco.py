@@ -11,6 +11,7 @@ import sys
 import time
 
 CELL_PREFIX = b"sky130_fd_sc_hd__"
+SPARE_PREFIX = b"spare_"
 FILLER = re.compile(rb"__(fill|decap)_\d+$")
 TAP = re.compile(rb"__tap\w*_\d+$")
 DRIVE = re.compile(rb"_\d+$")
@@ -56,6 +57,10 @@ def cell_class(master):
     if TAP.search(master):
         return "tap"
     return "cell"
+
+
+def is_spare(name):
+    return name.startswith(SPARE_PREFIX)
 
 
 def percent(part, whole):
@@ -404,12 +409,39 @@ def check_clock_tree(base, eco, ports):
     return passed, summary, lines
 
 
+def check_spares(base, eco):
+    before = {name: value for name, value in base.cells.items() if is_spare(name)}
+    after = {name: value for name, value in eco.cells.items() if is_spare(name)}
+    removed = sorted(set(before) - set(after))
+    added = sorted(set(after) - set(before))
+    lines = [f"spare {text(name)} removed" for name in removed]
+    lines += [f"spare {text(name)} added" for name in added]
+    changed = 0
+    for name in sorted(set(before) & set(after)):
+        (master, place), (new_master, new_place) = before[name], after[name]
+        if (master, place) != (new_master, new_place):
+            changed += 1
+        if master != new_master:
+            lines.append(f"spare {text(name)} changed from {text(master)} to {text(new_master)}")
+        if place is None or new_place is None or place[:2] != new_place[:2]:
+            lines.append(f"spare {text(name)} moved from {format_place(place)} to {format_place(new_place)}")
+        elif place[2] != new_place[2]:
+            lines.append(f"spare {text(name)} turned from {text(place[2])} to {text(new_place[2])}")
+    passed = not lines
+    if before or after:
+        summary = (f"{len(before):,} spare cells in the base, {changed} changed, "
+                   f"{len(removed)} removed, {len(added)} added")
+    else:
+        summary = "no spare cell in the base or the layout"
+    return passed, summary, lines
+
+
 def check_disturbed(base, eco, limit):
     kinds = collections.OrderedDict((kind, set()) for kind in ("resized", "moved", "added", "removed"))
     taps = set()
     for name, (master, place) in base.cells.items():
         kind = cell_class(master)
-        if kind == "macro":
+        if kind == "macro" or is_spare(name):
             continue
         new = eco.cells.get(name)
         if new is None:
@@ -424,12 +456,14 @@ def check_disturbed(base, eco, limit):
             (taps if kind == "tap" else kinds[change]).add(name)
     for name, (master, place) in eco.cells.items():
         kind = cell_class(master)
-        if name in base.cells or kind == "macro":
+        if name in base.cells or kind == "macro" or is_spare(name):
             continue
         (taps if kind == "tap" else kinds["added"]).add(name)
 
     disturbed = set().union(*kinds.values())
-    cells = sum(1 for master, place in base.cells.values() if cell_class(master) == "cell")
+    cells = sum(1 for name, (master, place) in base.cells.items()
+                if cell_class(master) == "cell" and not is_spare(name))
+    spares = sum(1 for name in base.cells if is_spare(name))
     tap_cells = sum(1 for master, place in base.cells.values() if cell_class(master) == "tap")
     fraction = percent(len(disturbed), cells)
     with_taps = percent(len(disturbed) + len(taps), cells + tap_cells)
@@ -444,7 +478,9 @@ def check_disturbed(base, eco, limit):
              f"({with_taps:.3f}%), {len(taps)} taps disturbed",
              f"fill and decap: {sum(base.fillers.values()):,} in the base, "
              f"{sum(eco.fillers.values()):,} in the layout, {filler_changes:,} removed or placed anew, "
-             "not counted"]
+             "not counted",
+             f"spares: {spares:,} in the base, not counted" if spares else
+             "spares: none in the base"]
     if cells == 0:
         lines.append("the base has no standard cell")
     elif not passed:
@@ -473,6 +509,7 @@ def compare(arguments):
         ("macros", check_macros(base, eco)),
         ("power grid", check_grid(base, eco)),
         ("clock tree", check_clock_tree(base, eco, ports)),
+        ("spares", check_spares(base, eco)),
         ("disturbed", check_disturbed(base, eco, arguments.limit)),
     ]
     failed = []
@@ -539,7 +576,8 @@ def shorten_stripe(line):
 
 
 def plan_edits(base, tree, base_size):
-    cells = {name: value for name, value in base.cells.items() if cell_class(value[0]) == "cell"}
+    cells = {name: value for name, value in base.cells.items()
+             if cell_class(value[0]) == "cell" and not is_spare(name)}
     logic = sorted(name for name in cells if name not in tree.cells)
     edits = {}
 
@@ -618,6 +656,13 @@ def plan_edits(base, tree, base_size):
         fault.components[name] = (next_drive(cells[name][0]), cells[name][1])
     edits["mass_resize"] = fault
 
+    # spare moved
+    spares = sorted(name for name in base.cells if is_spare(name))
+    if spares:
+        fault = Edit(f"{text(spares[0])} moved 4.6 um east")
+        fault.components[spares[0]] = (base.cells[spares[0]][0], shift(base.cells[spares[0]][1], 4600))
+        edits["spare_moved"] = fault
+
     # cut in half
     fault = Edit("the first half of the base DEF")
     fault.truncate = base_size // 2
@@ -631,6 +676,15 @@ def write_test_inputs(arguments):
     tree = ClockTree(base, ports)
     edits = plan_edits(base, tree, os.path.getsize(arguments.base))
     os.makedirs(arguments.folder, exist_ok=True)
+
+    # An older input of the spare fault must not stand in for one that this
+    # base cannot give.
+    if "spare_moved" not in edits:
+        stale = os.path.join(arguments.folder, "spare_moved.def")
+        if os.path.exists(stale):
+            os.remove(stale)
+        print("eco-check: the base holds no spare cell, so spare_moved.def is not written")
+
     outputs = {name: open(os.path.join(arguments.folder, name + ".def"), "wb") for name in edits}
     written = dict.fromkeys(edits, 0)
     moved_fillers = {name: [] for name in edits}

@@ -30,8 +30,10 @@ check-eco:
 # buffer added, fill moved) must pass with exact figures. Each bad layout must
 # then fail on its own check and on no other. The moved clock sink may sit on
 # a clock gate's own output net, which keeps the name that synthesis gave it,
-# and the resize of 5% rounds up to whole cells, so its share is 5.00x%.
-ECO_FAULTS := macro_moved stripe_shortened clock_sink_moved clock_function mass_resize truncated missing
+# and the resize of 5% rounds up to whole cells, so its share is 5.00x%. A
+# base without spares gives no spare_moved.def, and that fault run then fails.
+ECO_FAULTS := macro_moved stripe_shortened clock_sink_moved clock_function spare_moved mass_resize \
+              truncated missing
 
 ECO_EXPECT_macro_moved       := ^    u_map_ram\.u_sram moved from
 ECO_VERDICT_macro_moved      := ^eco-check: FAIL \(macros\)$$
@@ -41,6 +43,8 @@ ECO_EXPECT_clock_sink_moved  := ^    clock sink \S+/CLK moved from net \S+ to ne
 ECO_VERDICT_clock_sink_moved := ^eco-check: FAIL \(clock tree\)$$
 ECO_EXPECT_clock_function    := ^    tree cell \S+ changed function
 ECO_VERDICT_clock_function   := ^eco-check: FAIL \(clock tree\)$$
+ECO_EXPECT_spare_moved       := ^    spare spare_\S+ moved from
+ECO_VERDICT_spare_moved      := ^eco-check: FAIL \(spares\)$$
 ECO_EXPECT_mass_resize       := ^    5\.00[0-9]% is above the limit of 4\.0%
 ECO_VERDICT_mass_resize      := ^eco-check: FAIL \(disturbed\)$$
 ECO_EXPECT_truncated         := ^eco-check: FAIL, the file ends inside
@@ -62,6 +66,7 @@ eco-check-controls: eco-check-inputs
 	$(ECO_CHECK) compare $(ECO_BASE_DEF) $(ECO_INPUTS)/sample.def > $(ECO_CHECK_DIR)/sample.log
 	grep -q '^eco-check clock tree: PASS, .* 1 resized, 0 moved$$' $(ECO_CHECK_DIR)/sample.log
 	grep -q '^eco-check disturbed: PASS, 6 of ' $(ECO_CHECK_DIR)/sample.log
+	grep -q '^eco-check spares: PASS, ' $(ECO_CHECK_DIR)/sample.log
 	grep -q '^    resized 4, moved 2, added 1, removed 0, counted once each: 6$$' $(ECO_CHECK_DIR)/sample.log
 	@echo "eco-check-controls: the base and the legal ECO passed with the expected figures"
 

@@ -61,8 +61,13 @@ unset -nocomplain ::env(LIST_FILE)
 # ------------------------------------------------------------------------------
 
 # The kind follows the name that each step gives to the cells it makes. Cells
-# that keep a synthesis name are synthesis cells, tie cells excepted.
+# that keep a synthesis name are synthesis cells, tie cells excepted. Spare
+# cells are a kind of their own whatever their master, their tie cells and
+# diodes included.
 proc cell_kind {name master type} {
+  if {[string match spare_* $name]} {
+    return "spare cell"
+  }
   switch -- $type {
     BLOCK            { return macro }
     CORE_WELLTAP     { return tap }
@@ -140,8 +145,12 @@ foreach stage $stages {
     }
   }
 
-  set counts [dict create logic 0 diode 0 tap 0 macro 0 fill 0 decap 0]
+  set counts [dict create logic 0 diode 0 tap 0 macro 0 fill 0 decap 0 spare 0]
   dict for {name info} $cells {
+    if {[string match spare_* $name]} {
+      dict incr counts spare
+      continue
+    }
     switch -- [lindex $info 1] {
       CORE             { dict incr counts logic }
       CORE_ANTENNACELL { dict incr counts diode }
@@ -153,8 +162,8 @@ foreach stage $stages {
     dict incr counts [expr {[string match *decap* $master] ? "decap" : "fill"}] $count
   }
 
-  puts [format "STAGE %-22s logic %6d  diodes %3d  taps %6d  fill %6d  decap %d  macros %d" $stage \
-    {*}[lmap key {logic diode tap fill decap macro} {dict get $counts $key}]]
+  puts [format "STAGE %-22s logic %6d  diodes %3d  spares %4d  taps %6d  fill %6d  decap %d  macros %d" \
+    $stage {*}[lmap key {logic diode spare tap fill decap macro} {dict get $counts $key}]]
   foreach {kind count} [lsort -stride 2 -index 1 -integer -decreasing $added] {
     puts [format "  added    %7d  %s" $count $kind]
   }
@@ -199,6 +208,41 @@ if {[info exists ::env(SPEF_FILE)]} {
 }
 
 # ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set spare_count [dict create]
+set cell_area   [dict create]
+set clusters    [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![regexp {^spare_(\d+)_} [$inst getName] -> cluster]} {
+    continue
+  }
+  set master [$inst getMaster]
+  set kind [regsub {^sky130_fd_sc_hd__} [$master getName] {}]
+  dict incr spare_count $kind
+  dict set cell_area $kind [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  dict set clusters $cluster 1
+}
+
+set spare_cells 0
+set spare_area  0.0
+foreach kind [lsort [dict keys $spare_count]] {
+  set count [dict get $spare_count $kind]
+  set area  [expr {$count * [dict get $cell_area $kind]}]
+  puts [format "SPARE  %5d  %-12s %10.2f um2" $count $kind $area]
+  incr spare_cells $count
+  set spare_area [expr {$spare_area + $area}]
+}
+if {$spare_cells == 0} {
+  puts "SPARE  none in $::env(HOLD_STAGE)"
+} else {
+  puts [format "SPARE  %5d  %-12s %10.2f um2 in %d clusters of %s" \
+    $spare_cells total $spare_area [dict size $clusters] $::env(HOLD_STAGE)]
+}
+
+# ------------------------------------------------------------------------------
 # Output nets by kind
 # ------------------------------------------------------------------------------
 
@@ -206,7 +250,6 @@ if {[info exists ::env(SPEF_FILE)]} {
 # perimeter) of the nets that they drive, for each kind of 100 cells or more
 set loads [dict create]
 set spans [dict create]
-set dbu   [[ord::get_db_block] getDbUnitsPerMicron]
 foreach inst [[ord::get_db_block] getInsts] {
   set name [$inst getName]
   if {[[$inst getMaster] getType] ne "CORE" || ![dict exists $origin $name]} {

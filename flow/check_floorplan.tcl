@@ -36,13 +36,44 @@ read_def $::env(DEF_FILE)
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
-# FAULT=lockup takes the first lockup latch (by name) out of its chain, as a
-# bad input that the check must fail on.
-if {[info exists ::env(FAULT)] && $::env(FAULT) ne ""} {
-  if {$::env(FAULT) ne "lockup"} {
-    puts "floorplan check: unknown fault $::env(FAULT)"
-    exit 2
+# A spare flop stays off the chains while its clock, data, scan data and scan
+# enable are all on the low output of a tie cell.
+proc tied_low {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return 0
   }
+  foreach driver [$net getITerms] {
+    if {[$driver isOutputSignal] && [[$driver getMTerm] getName] eq "LO" &&
+        [string match "*__conb_1" [[[$driver getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc spare_untied_pins {inst} {
+  set untied {}
+  foreach pin {CLK D SCD SCE} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || ![tied_low $iterm]} {
+      set net [expr {$iterm eq "NULL" || [$iterm getNet] eq "NULL" ? "no net" : [[$iterm getNet] getName]}]
+      lappend untied "$pin on $net"
+    }
+  }
+  return $untied
+}
+
+# FAULT=lockup takes the first lockup latch (by name) out of its chain, and
+# FAULT=spare_clock puts the first tied spare flop's clock on a real clock net
+# while it stays off the chains. Both are bad inputs that the check must fail
+# on.
+set fault [expr {[info exists ::env(FAULT)] ? $::env(FAULT) : ""}]
+if {$fault ni {"" lockup spare_clock}} {
+  puts "floorplan check: unknown fault $fault"
+  exit 2
+}
+if {$fault eq "lockup"} {
   set latch ""
   foreach inst [$block getInsts] {
     if {[string match "scan_lockup_*" [$inst getName]] &&
@@ -65,6 +96,32 @@ if {[info exists ::env(FAULT)] && $::env(FAULT) ne ""} {
   }
   odb::dbInst_destroy $latch
   puts "floorplan check: fault inserted, $latch_name taken out of its chain"
+}
+
+if {$fault eq "spare_clock"} {
+  set spare ""
+  set clocked ""
+  foreach inst [$block getInsts] {
+    if {[$inst findITerm SCD] eq "NULL"} {
+      continue
+    }
+    set name [$inst getName]
+    if {[string match "spare_*" $name]} {
+      if {[llength [spare_untied_pins $inst]] == 0 && ($spare eq "" || $name < [$spare getName])} {
+        set spare $inst
+      }
+    } elseif {$clocked eq "" || $name < [$clocked getName]} {
+      set clocked $inst
+    }
+  }
+  if {$spare eq "" || $clocked eq ""} {
+    puts "floorplan check: no tied spare flop to put on a clock net"
+    exit 2
+  }
+  set clock_net [[$clocked findITerm CLK] getNet]
+  [$spare findITerm CLK] disconnect
+  [$spare findITerm CLK] connect $clock_net
+  puts "floorplan check: fault inserted, [$spare getName]/CLK moved to [$clock_net getName]"
 }
 proc um {value} {
   return [expr {double($value) / $::dbu}]
@@ -356,10 +413,20 @@ proc next_in_chain {net} {
 }
 
 set scan_flops 0
+set spare_flops {}
+set exempt 0
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SCD] ne "NULL"} {
-    incr scan_flops
+  if {[$inst findITerm SCD] eq "NULL"} {
+    continue
   }
+  if {[string match "spare_*" [$inst getName]]} {
+    lappend spare_flops $inst
+    if {[llength [spare_untied_pins $inst]] == 0} {
+      incr exempt
+      continue
+    }
+  }
+  incr scan_flops
 }
 
 set lengths {}
@@ -393,6 +460,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       fail "chain $chain passes from $last_root to $root without a lockup latch"
     }
     incr length
+    set chained([$item getName]) 1
     set last      $item
     set last_root $root
     set net       [[$item findITerm Q] getNet]
@@ -413,6 +481,12 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 if {$stitched != $scan_flops} {
   fail "$stitched of $scan_flops scan flops are on a chain"
 }
+foreach inst $spare_flops {
+  set untied [spare_untied_pins $inst]
+  if {[llength $untied] > 0 && ![info exists chained([$inst getName])]} {
+    fail "spare flop [$inst getName] is off the chains but not tied off: [join $untied {, }]"
+  }
+}
 if {[llength $lengths] == $chain_count && [tcl::mathfunc::max {*}$lengths] > 0} {
   set longest  [tcl::mathfunc::max {*}$lengths]
   set shortest [tcl::mathfunc::min {*}$lengths]
@@ -427,6 +501,11 @@ if {[llength $lengths] == $chain_count && [tcl::mathfunc::max {*}$lengths] > 0} 
 
 puts [format "utilization %.2f%%, outline %.2f x %.2f um, chains %s" \
   $utilization [um [$die dx]] [um [$die dy]] $lengths]
+if {[llength $spare_flops] == 0} {
+  puts "spare flops: none in this layout"
+} else {
+  puts "spare flops: [llength $spare_flops], $exempt tied off and exempt from the chains"
+}
 foreach failure [lrange $failures 0 49] {
   puts "FAIL: $failure"
 }

@@ -31,6 +31,7 @@ STAGES = ["1_synth", "2_1_floorplan", "2_2_floorplan_macro", "2_3_floorplan_tapc
 
 CELL_PREFIX = "sky130_fd_sc_hd__"
 PHYSICAL = re.compile(r"__(fill|decap|tapvpwrvgnd|tap)\w*_\d+$")
+SPARE_TIE = re.compile(r"^spare_\d+_tie$")
 DRIVE = re.compile(r"_\d+$")
 # buffer, inverter and delay families with their input and output pins
 BUFFER_FAMILIES = [
@@ -250,7 +251,8 @@ def read_liberty(path, cells):
             group, argument = opened.group(1), opened.group(2).strip().strip('"')
             stack.append(group)
             if group == "cell" and len(stack) == 2:
-                cell = {"pins": {}, "clock_pins": set(), "kind": None, "energy": defaultdict(list)}
+                cell = {"pins": {}, "clock_pins": set(), "kind": None, "energy": defaultdict(list),
+                        "area": None}
                 cells[argument] = cell
             elif cell is not None and group in ("pin", "bus"):
                 name = argument.split("[")[0]
@@ -271,6 +273,8 @@ def read_liberty(path, cells):
             key, value = attribute.group(1), attribute.group(2).strip()
             if len(stack) == 1 and key in ("time_unit", "voltage_unit", "current_unit"):
                 units[key] = value
+            elif cell is not None and len(stack) == 2 and key == "area":
+                cell["area"] = to_float(value, f"{path} line {number}")
             elif cell is not None and pins and stack and stack[-1] in ("pin", "bus"):
                 if key == "direction":
                     cell["pins"][pins[-1]] = value
@@ -440,6 +444,10 @@ def buffer_origin(name, stage):
     if name.startswith(("rebuffer", "remap", "split", "gate_clone")):
         return {"3_3_place_gp": "gpl", "4_1_cts": "cts_setup", "5_1_grt": "grt_setup"}.get(stage, "unknown")
     return "unknown"
+
+
+def is_spare(name):
+    return name.startswith("spare_")
 
 
 def family(master):
@@ -620,7 +628,7 @@ def analyse(args):
     # ------------------------------------------------------------------ units
     unit = {}
     for name, (cell, *_rest) in instances.items():
-        if PHYSICAL.search(cell) or name in tree:
+        if PHYSICAL.search(cell) or name in tree or is_spare(name):
             continue
         unit[name] = unit_of_name(name)
     fanout = {}
@@ -695,6 +703,7 @@ def analyse(args):
     groups = defaultdict(float)
     counts = Counter()
     buffer_class = {}
+    spare_area = defaultdict(float)
     sram_clock = {}       # (macro, clock pin): watts
     sram_rest = {}
     for name, (cell, internal, switching, leakage, total_w) in instances.items():
@@ -726,6 +735,15 @@ def analyse(args):
         if PHYSICAL.search(cell):
             groups["physical"] += total_w
             counts["physical"] += 1
+            continue
+        if is_spare(name):
+            used = any(not SPARE_TIE.match(net) for _pin, net in in_nets[name] + out_nets[name])
+            key = "spare_used" if used else "spare_unused"
+            if lib_cells[cell]["area"] is None:
+                fail(f"spare {name}: cell {cell} has no area in its Liberty")
+            groups[key] += total_w
+            counts[key] += 1
+            spare_area[key] += lib_cells[cell]["area"]
             continue
         if name in tree:
             key = "tree_gate" if tree[name][2] == "gate" else "tree_buffer"
@@ -807,6 +825,10 @@ def render(data, name):
         if c["buf_" + key]:
             row("    " + label, "buf_" + key)
     row("Other logic", "logic")
+    row("Spare cells", g["spare_unused"] + g["spare_used"], c["spare_unused"] + c["spare_used"])
+    row("  unused, inputs tied low", "spare_unused")
+    if c["spare_used"]:
+        row("  in use", "spare_used")
     row("Taps and fill", "physical")
     rows.append(["Total", "", f"{total * 1e3:.2f}", "100.0"])
     out.append("GROUPS")
@@ -814,6 +836,12 @@ def render(data, name):
     out.append(f"  sign-off's own split (report.json): clock {figures['clock_power_mw']:.2f}, "
                f"sequential {figures['sequential_power_mw']:.2f}, combinational "
                f"{figures['combinational_power_mw']:.2f}, macro {figures['macro_power_mw']:.2f} mW")
+    spare_cells = c["spare_unused"] + c["spare_used"]
+    if spare_cells:
+        out.append(f"  spare cells: {spare_cells:,} ({c['spare_used']:,} in use), "
+                   f"{sum(data['spare_area'].values()):,.2f} um2 by their Liberty area")
+    else:
+        out.append("  spare cells: none in this layout")
     if data["clock_logic"]:
         out.append(f"  clock nets also load {len(data['clock_logic'])} other cell(s), counted as logic: "
                    + ", ".join(sorted(data["clock_logic"])[:6]))
@@ -833,6 +861,10 @@ def render(data, name):
             per[key]["flops"] += instances[inst][4]
         else:
             per[key]["logic"] += instances[inst][4]
+    for inst in instances:
+        if is_spare(inst):
+            cells_per["(spare cells)"] += 1
+            per["(spare cells)"]["logic"] += instances[inst][4]
     for inst in tree:
         found = data["tree_units"][inst]
         name_unit = data["unit_of_name"](inst)
@@ -843,7 +875,8 @@ def render(data, name):
     rows = []
     order = sorted((k for k in per if not k.startswith("(")),
                    key=lambda k: -sum(per[k].values()))
-    order += [k for k in ("(clock tree, shared)", "(shared by several units)", "(unattributed)") if k in per]
+    order += [k for k in ("(clock tree, shared)", "(shared by several units)", "(unattributed)",
+                          "(spare cells)") if k in per]
     for key in order:
         v = per[key]
         whole = sum(v.values())

@@ -98,12 +98,14 @@ final-checks:
 	bash tests/scan/run_scan.sh $(FINAL_DIR)/6_final.v
 	DEF_FILE=$(FINAL_DIR)/6_final.def CONFIG_FILE=flow/config.mk \
 	  openroad -no_init -no_splash -exit flow/check_floorplan.tcl
+	$(MAKE) --no-print-directory check-spares SPARES_DEF=$(FINAL_DIR)/6_final.def
 	$(PYTHON_EXE) flow/pin_table.py check $(FINAL_DIR)/6_final.def flow/pins_release_1_0.tsv
 
 # Each own check on a bad input: every one must fail, with its own message.
 # The four-state check loses the reset of out_valid's flop, the scan
 # simulation a scan input in the middle of a chain, and the floorplan check a
-# lockup latch.
+# lockup latch and, in a second run, the tie of a spare flop's clock. The
+# spare check gets a cluster moved off its grid point.
 .PHONY: fault-checks
 fault-checks:
 	bash tests/expect_fail.sh build/faults/xcheck.log \
@@ -112,6 +114,11 @@ fault-checks:
 	bash tests/expect_fail.sh build/faults/scan.log '^scan: FAIL$$' \
 	  bash tests/scan/run_scan.sh --fault --out build/scan/fault $(FINAL_DIR)/6_final.v
 	$(MAKE) --no-print-directory check-floorplan-fault
+	bash tests/expect_fail.sh build/faults/floorplan_spare_clock.log \
+	  '^FAIL: spare flop spare_\S+ is off the chains but not tied off: CLK on ' \
+	  env FAULT=spare_clock DEF_FILE=$(FINAL_DIR)/6_final.def CONFIG_FILE=flow/config.mk \
+	  openroad -no_init -no_splash -exit flow/check_floorplan.tcl
+	$(MAKE) --no-print-directory check-spares-fault
 	mkdir -p build/faults
 	sed -E '/^    - axi_clk \+ NET/,/(PLACED|FIXED)/s/(PLACED|FIXED) \( 2154410 242 \)/\1 ( 2154870 242 )/' \
 	  $(FINAL_DIR)/6_final.def > build/faults/moved_pin.def

@@ -16,6 +16,8 @@ INVERTER = re.compile(r"__(inv|bufinv|clkinv|clkinvlp)_\d+$")
 LATCH = re.compile(r"__dlx\w*_\d+$")
 # the gate between a chain's last flop and its scan_out, open while test_mode is 1
 OUTPUT_GATE = re.compile(r"__and2_\d+$")
+TIE_CELL = re.compile(r"__conb_1$")
+SPARE_TIED_PINS = ("CLK", "D", "SCD", "SCE")
 
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bBhHdDoO][0-9a-fA-FxXzZ_]+|\d+|\S")
 
@@ -196,7 +198,16 @@ def main():
         if not master.startswith("sky130_"):
             fail(f"{name} is a {master}, and only flat netlists are read")
 
-    scan_flops = {name for master, name, _ in instances if SCAN_FLOP.search(master)}
+    # Spare flops with clock, data, scan data and scan enable on a tie cell's
+    # low output are left off the chains. Any other spare flop must be on one.
+    tied_low = {nets.find(pins["LO"]) for master, _, pins in instances
+                if TIE_CELL.search(master) and "LO" in pins}
+    spare_flops = {name: pins for master, name, pins in instances
+                   if SCAN_FLOP.search(master) and name.startswith("spare_")}
+    exempt = {name for name, pins in spare_flops.items()
+              if all(pin in pins and nets.find(pins[pin]) in tied_low for pin in SPARE_TIED_PINS)}
+
+    scan_flops = {name for master, name, _ in instances if SCAN_FLOP.search(master)} - exempt
     plain_flops = [name for master, name, _ in instances
                    if PLAIN_FLOP.search(master) and not SCAN_FLOP.search(master)]
     if not scan_flops:
@@ -212,7 +223,18 @@ def main():
               + (", inverted" if parity else ""))
 
     print(f"scan flops: {len(scan_flops)}, on chains: {len(chained)}, plain flops: {len(plain_flops)}")
+    if spare_flops:
+        print(f"spare flops: {len(spare_flops)}, {len(exempt)} tied off and exempt from the chains")
+    else:
+        print("spare flops: none in this netlist")
     status = 0
+    untied = sorted(name for name in spare_flops if name not in exempt and name not in chained)
+    for name in untied:
+        pins = spare_flops[name]
+        loose = [f"{pin} on {pins.get(pin, 'no net')}" for pin in SPARE_TIED_PINS
+                 if pin not in pins or nets.find(pins[pin]) not in tied_low]
+        print(f"count_chains: spare flop {name} is off the chains but not tied off: {', '.join(loose)}",
+              file=sys.stderr)
     if chained != scan_flops:
         print(f"count_chains: {len(scan_flops - chained)} scan flops are on no chain, "
               f"for example {sorted(scan_flops - chained)[:3]}", file=sys.stderr)

@@ -101,16 +101,22 @@ limit=$((longest + longest / 4 + 16))
 
 # With --fault, the scan input of the middle scan flop in the netlist's order
 # is tied low in a copy, which breaks one chain while the lengths stay those
-# traced on the intact netlist. The run must then fail.
+# traced on the intact netlist. The run must then fail. Spare flops are passed
+# over, since their scan input is tied low already.
 if [ "$fault" -eq 1 ]; then
   faulty=$out/fault.v
   python3 - "$netlist" "$faulty" << 'PYTHON' || fail "fault not inserted"
 import re
 import sys
 text = open(sys.argv[1]).read()
-pins = list(re.finditer(r"\.SCD\(([^()]*)\)", text))
+pins = []
+for pin in re.finditer(r"\.SCD\(([^()]*)\)", text):
+    head = text.rfind(" sky130_", 0, pin.start())
+    instance = text[head:pin.start()].split()[1].lstrip("\\")
+    if not instance.startswith("spare_"):
+        pins.append(pin)
 if not pins:
-    sys.exit("no SCD pin in the netlist")
+    sys.exit("no SCD pin of a chained flop in the netlist")
 pin = pins[len(pins) // 2]
 open(sys.argv[2], "w").write(text[:pin.start()] + ".SCD(1'b0)" + text[pin.end():])
 print(f"run_scan: fault inserted, SCD pin {len(pins) // 2} of {len(pins)} (net {pin.group(1).strip()}) tied low")
