@@ -229,8 +229,8 @@ SPARES_CHECK      = $(PYTHON_EXE) $(PROJECT_DIR)/flow/check_spares.py \
 check-spares:
 	$(SPARES_CHECK) $(SPARES_DEF)
 
-# The same on a copy with cluster 0 moved 600 um east, off its grid point and
-# away from the core's south-west corner: it must fail on that cluster.
+# The same on a copy with cluster 0 moved 600 um east, far from its grid point:
+# it must fail on that cluster.
 check-spares-fault:
 	mkdir -p $(SPARES_FAULT_DIR)
 	awk '/^UNITS DISTANCE MICRONS/ { dbu = $$4 } \
@@ -254,3 +254,4 @@ include eco/eco.mk
 include eco/checks.mk
 include eco/flat_single/flat_single.mk
 -include flow/handoff.mk
+-include flow/review.mk
