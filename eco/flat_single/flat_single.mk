@@ -1,0 +1,71 @@
+# ==============================================================================
+# flat_single.mk  Revisions A1 and B1 by the metal-only change
+# ==============================================================================
+
+FS_HOME    := $(PROJECT_DIR)/eco/flat_single
+FS_DIR     := $(PROJECT_DIR)/build/flat_single
+FS_PATCHES := $(FS_HOME)/rtl.patch $(wildcard $(FS_HOME)/tb.patch)
+FS_SYNTH   := $(FS_DIR)/synth/$(DESIGN).v
+FS_RTL     := $(addprefix $(FS_DIR)/,$(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+
+.PHONY: metal-eco flat-single-sources flat-single-synth metal-eco-a1 metal-eco-b1
+
+metal-eco: metal-eco-a1 metal-eco-b1
+flat-single-sources: $(FS_DIR)/design.json
+flat-single-synth: $(FS_SYNTH)
+
+# ------------------------------------------------------------------------------
+# Patched copies of the RTL, testbench and design file
+# ------------------------------------------------------------------------------
+
+# The copy's design file names the copied files, so that sign-off of A1 and
+# B1 reads the patched RTL and bench.
+$(FS_DIR)/design.json: design.json $(FS_PATCHES) $(wildcard rtl/*.sv tb/*.sv tests/cases/*)
+	rm -rf $(FS_DIR)/rtl $(FS_DIR)/tb $(FS_DIR)/tests $(FS_DIR)/source
+	mkdir -p $(FS_DIR)/source/tests
+	cp -r rtl tb $(FS_DIR)/source/
+	cp -r tests/cases $(FS_DIR)/source/tests/
+	cp design.json $(FS_DIR)/source/
+	set -e; for patch in $(FS_PATCHES); do patch -s -p1 -d $(FS_DIR)/source < $$patch; done
+	mv $(FS_DIR)/source/rtl $(FS_DIR)/source/tb $(FS_DIR)/source/tests $(FS_DIR)/
+	sed -E 's#"(rtl|tb|tests)/#"build/flat_single/\1/#' $(FS_DIR)/source/design.json > $@
+	rm -rf $(FS_DIR)/source
+
+$(FS_RTL): $(FS_DIR)/design.json
+
+# Synthesis of the patched RTL, the netlist that sign-off of A1 and B1 proves
+# the layouts equal to
+$(FS_SYNTH): $(FS_DIR)/design.json tools/synth.tcl $(SDC_FILE)
+	mkdir -p $(FS_DIR)/synth
+	SYNTH_DIR=$(FS_DIR)/synth RTL_FILES="$(FS_RTL)" $(SYNTH_CMD) > $(FS_DIR)/synth/synth.log 2>&1 \
+	  || { tail -20 $(FS_DIR)/synth/synth.log; exit 1; }
+	test -s $@
+
+# ------------------------------------------------------------------------------
+# Metal-only change of a routed database
+# ------------------------------------------------------------------------------
+
+FS_SOURCES := $(FS_HOME)/metal_eco.tcl $(PROJECT_DIR)/flow/route_setup.tcl
+
+# A1 from the base, B1 from the last timing round
+define METAL_ECO
+$(ECO_HOME)/$(1)/6_1_fill.odb: $(ECO_HOME)/$(2)/6_final.gds $(FS_SOURCES)
+	rm -rf $(ECO_HOME)/$(1)
+	mkdir -p $(ECO_HOME)/$(1)
+	PROJECT_DIR=$(PROJECT_DIR) ECO_START_ODB=$(ECO_HOME)/$(2)/6_final.odb ECO_OUT_DIR=$(ECO_HOME)/$(1) \
+	  $(PNR_CMD) $(FS_HOME)/metal_eco.tcl > $(ECO_HOME)/$(1)/metal_eco.log 2>&1 \
+	  || { tail -20 $(ECO_HOME)/$(1)/metal_eco.log; exit 1; }
+	cp $(ECO_HOME)/$(2)/6_final.sdc $(ECO_HOME)/$(1)/6_1_fill.sdc
+	grep -E "^(spare|used|buffered|FLAT_SINGLE|moved|antenna|===)" $(ECO_HOME)/$(1)/metal_eco.log
+
+$(ECO_HOME)/$(1)/6_final.gds: $(ECO_HOME)/$(1)/6_1_fill.odb $(PROJECT_DIR)/flow/gds_pins.py
+	cp $(ECO_HOME)/$(1)/6_1_fill.sdc $(ECO_HOME)/$(1)/6_final.sdc
+	$(ORFS) -j1 FLOW_VARIANT=$(1) $(ORFS_KEEP) do-6_report
+	$(ORFS) -j1 FLOW_VARIANT=$(1) $(ORFS_KEEP) do-gds
+	$(PYTHON_EXE) $(PROJECT_DIR)/flow/gds_pins.py $(ECO_HOME)/$(1)/6_1_merged.gds $$@
+
+metal-eco-$(1): $(ECO_HOME)/$(1)/6_final.gds $(FS_SYNTH)
+endef
+
+$(eval $(call METAL_ECO,a1,base))
+$(eval $(call METAL_ECO,b1,$(ECO_LAST)))
