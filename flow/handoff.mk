@@ -11,14 +11,14 @@ HANDOFF_ODB    ?= $(HANDOFF_BASE_ODB)
 HANDOFF_DIR    ?= $(PROJECT_DIR)/build/handoff/base
 HANDOFF_PERIOD ?= 12.5
 
-.PHONY: handoff handoff-base handoff-b handoff-views \
-        check-views check-views-base check-views-b check-views-run check-views-fault check-views-fault-run
+.PHONY: handoff handoff-base handoff-b handoff-a1 handoff-b1 handoff-views \
+        check-views check-views-base check-views-b check-views-a1 check-views-b1 check-views-run check-views-fault check-views-fault-run
 
 # ------------------------------------------------------------------------------
 # Revisions
 # ------------------------------------------------------------------------------
 
-handoff: handoff-base handoff-b
+handoff: handoff-base handoff-b handoff-a1 handoff-b1
 
 handoff-base:
 	$(MAKE) --no-print-directory handoff-views HANDOFF_ODB=$(HANDOFF_BASE_ODB) \
@@ -28,6 +28,20 @@ handoff-b:
 	@test -f $(HANDOFF_B_ODB) || { echo "handoff-b: no database $(HANDOFF_B_ODB) (ECO_LAST=$(ECO_LAST))"; exit 1; }
 	$(MAKE) --no-print-directory handoff-views HANDOFF_ODB=$(HANDOFF_B_ODB) \
 	  HANDOFF_DIR=$(PROJECT_DIR)/build/handoff/stepping_b HANDOFF_PERIOD=12.0
+
+# A1 and B1, the metal-only change of the base and of stepping B
+HANDOFF_A1_ODB := $(BUILD_DIR)/results/sky130hd/$(DESIGN)/a1/6_final.odb
+HANDOFF_B1_ODB := $(BUILD_DIR)/results/sky130hd/$(DESIGN)/b1/6_final.odb
+
+handoff-a1:
+	@test -f $(HANDOFF_A1_ODB) || { echo "handoff-a1: no database $(HANDOFF_A1_ODB)"; exit 1; }
+	$(MAKE) --no-print-directory handoff-views HANDOFF_ODB=$(HANDOFF_A1_ODB) \
+	  HANDOFF_DIR=$(PROJECT_DIR)/build/handoff/a1 HANDOFF_PERIOD=12.5
+
+handoff-b1:
+	@test -f $(HANDOFF_B1_ODB) || { echo "handoff-b1: no database $(HANDOFF_B1_ODB)"; exit 1; }
+	$(MAKE) --no-print-directory handoff-views HANDOFF_ODB=$(HANDOFF_B1_ODB) \
+	  HANDOFF_DIR=$(PROJECT_DIR)/build/handoff/b1 HANDOFF_PERIOD=12.0
 
 # ------------------------------------------------------------------------------
 # Views of one revision
@@ -106,7 +120,7 @@ $(HANDOFF_SDCS): $(HANDOFF_VIEW)_%.sdc: $(HANDOFF_SPEFS) flow/views_timing.tcl c
 
 VIEWS_CHECK_DIR ?= $(PROJECT_DIR)/build/views-check/base
 
-check-views: check-views-base check-views-b
+check-views: check-views-base check-views-b check-views-a1 check-views-b1
 
 check-views-base:
 	$(MAKE) --no-print-directory check-views-run HANDOFF_ODB=$(HANDOFF_BASE_ODB) \
@@ -118,6 +132,18 @@ check-views-b:
 	$(MAKE) --no-print-directory check-views-run HANDOFF_ODB=$(HANDOFF_B_ODB) \
 	  HANDOFF_DIR=$(PROJECT_DIR)/build/handoff/stepping_b HANDOFF_PERIOD=12.0 \
 	  VIEWS_CHECK_DIR=$(PROJECT_DIR)/build/views-check/stepping_b
+
+check-views-a1:
+	@test -f $(HANDOFF_A1_ODB) || { echo "check-views-a1: no database $(HANDOFF_A1_ODB)"; exit 1; }
+	$(MAKE) --no-print-directory check-views-run HANDOFF_ODB=$(HANDOFF_A1_ODB) \
+	  HANDOFF_DIR=$(PROJECT_DIR)/build/handoff/a1 HANDOFF_PERIOD=12.5 \
+	  VIEWS_CHECK_DIR=$(PROJECT_DIR)/build/views-check/a1
+
+check-views-b1:
+	@test -f $(HANDOFF_B1_ODB) || { echo "check-views-b1: no database $(HANDOFF_B1_ODB)"; exit 1; }
+	$(MAKE) --no-print-directory check-views-run HANDOFF_ODB=$(HANDOFF_B1_ODB) \
+	  HANDOFF_DIR=$(PROJECT_DIR)/build/handoff/b1 HANDOFF_PERIOD=12.0 \
+	  VIEWS_CHECK_DIR=$(PROJECT_DIR)/build/views-check/b1
 
 VIEWS_CHECK_ENV = CELL_LIB_DIR=$(CELL_LIBS) SRAM_LIB_FILES="$(SRAM_LIBS)"
 VIEWS_CHECK     = bash tests/views/run_check.sh --views $(HANDOFF_DIR) --layout $(HANDOFF_SOURCE)

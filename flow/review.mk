@@ -23,7 +23,7 @@ REVIEW_FAST_LIBS  = $(CELL_LIBS)/sky130_fd_sc_hd__$(REVIEW_FAST).lib $(SRAM_LIBS
 REVIEW_INPUTS     = $(REVIEW_ODB) $(REVIEW_SPEF_DIR)/$(REVIEW_SLOW).spef $(REVIEW_SPEF_DIR)/$(REVIEW_FAST).spef \
                     $(sort $(REVIEW_SLOW_LIBS) $(REVIEW_FAST_LIBS))
 
-.PHONY: timing-review timing-review-base timing-review-b
+.PHONY: timing-review timing-review-base timing-review-b timing-review-a1 timing-review-b1 timing-review-all
 
 # ------------------------------------------------------------------------------
 # Levels
@@ -36,6 +36,21 @@ timing-review-base:
 timing-review-b:
 	$(MAKE) --no-print-directory timing-review REVIEW_ODB=$(REVIEW_B_ODB) REVIEW_PERIOD=$(ECO_PERIOD) \
 	  REVIEW_SPEF_DIR=$(REVIEW_B_SPEF_DIR) REVIEW_NAME=stepping_b
+
+timing-review-a1:
+	$(MAKE) --no-print-directory timing-review REVIEW_ODB=$(BUILD_DIR)/results/sky130hd/$(DESIGN)/a1/6_final.odb \
+	  REVIEW_PERIOD=12.5 REVIEW_SPEF_DIR=$(PROJECT_DIR)/build/signoff/$(DESIGN)_a1/parasitics REVIEW_NAME=a1
+
+timing-review-b1:
+	$(MAKE) --no-print-directory timing-review REVIEW_ODB=$(BUILD_DIR)/results/sky130hd/$(DESIGN)/b1/6_final.odb \
+	  REVIEW_PERIOD=$(ECO_PERIOD) REVIEW_SPEF_DIR=$(PROJECT_DIR)/build/signoff/$(DESIGN)_b1/parasitics REVIEW_NAME=b1
+
+timing-review-all:
+	status=0; \
+	for level in base b a1 b1; do \
+	  $(MAKE) --no-print-directory timing-review-$$level || status=1; \
+	done; \
+	exit $$status
 
 # ------------------------------------------------------------------------------
 # One level

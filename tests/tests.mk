@@ -35,7 +35,20 @@ bench-test:
 	signoff validate signoff/lectoure_dfts_b.toml
 	signoff run signoff/lectoure_dfts.toml --only lock,design,bench,mutants,coverage -j 8 --out build/signoff-bench
 
-test: model-test unit-test xcheck whitebox-test bench-test
+test: model-test unit-test xcheck whitebox-test bench-test compat-test flat-single-test
+
+# ------------------------------------------------------------------------------
+# Revisions A1 and B1 on the RTL
+# ------------------------------------------------------------------------------
+
+# The locked testbench on the patched RTL must fail exactly on the CTRL
+# read-back of the register run, and the patched one must pass every run.
+.PHONY: compat-test flat-single-test
+compat-test: flat-single-sources
+	bash tests/compat/run_compat.sh build/flat_single/rtl
+
+flat-single-test: flat-single-sources
+	bash tests/compat/run_compat.sh --patched build/flat_single/rtl
 
 # ------------------------------------------------------------------------------
 # Internal-state bench, on the RTL, the six mutants it stands for and its
@@ -127,9 +140,17 @@ fault-checks:
 	  $(PYTHON_EXE) flow/pin_table.py check build/faults/moved_pin.def flow/pins_release_1_0.tsv
 
 # Own checks of stepping B's final layout, and its fixed items
-.PHONY: final-checks-b eco-checks
+.PHONY: final-checks-b final-checks-a1 final-checks-b1 eco-checks
 final-checks-b:
 	$(MAKE) --no-print-directory final-checks FINAL_DIR=build/lectoure_dfts/results/sky130hd/lectoure_dfts/$(ECO_LAST)
+
+# The four-state check and the scan simulation of A1 and B1 run on their own
+# netlists, with FLAT_SINGLE's flop on its chain.
+final-checks-a1:
+	$(MAKE) --no-print-directory final-checks FINAL_DIR=build/lectoure_dfts/results/sky130hd/lectoure_dfts/a1
+
+final-checks-b1:
+	$(MAKE) --no-print-directory final-checks FINAL_DIR=build/lectoure_dfts/results/sky130hd/lectoure_dfts/b1
 
 eco-checks:
 	status=0; \
@@ -142,12 +163,18 @@ eco-checks:
 # Whole sign-off runs, one at a time; SIGNOFF_FLAGS=--release for a release
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff-base signoff-b own-checks
+.PHONY: signoff-base signoff-b signoff-a1 signoff-b1 own-checks
 signoff-base:
 	signoff run signoff/lectoure_dfts.toml -j 8 $(SIGNOFF_FLAGS)
 
 signoff-b:
 	signoff run signoff/lectoure_dfts_b.toml -D round=$(ECO_LAST) -j 8 $(SIGNOFF_FLAGS)
+
+signoff-a1: metal-eco-a1
+	signoff run signoff/lectoure_dfts_a1.toml -j 8 $(SIGNOFF_FLAGS)
+
+signoff-b1: metal-eco-b1
+	signoff run signoff/lectoure_dfts_b1.toml -j 8 $(SIGNOFF_FLAGS)
 
 own-checks:
 	status=0; \
@@ -156,17 +183,25 @@ own-checks:
 	$(MAKE) --no-print-directory fault-checks || status=1; \
 	$(MAKE) --no-print-directory final-checks-b || status=1; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
+	$(MAKE) --no-print-directory final-checks-a1 || status=1; \
+	$(MAKE) --no-print-directory final-checks-b1 || status=1; \
+	$(MAKE) --no-print-directory compat-test || status=1; \
+	$(MAKE) --no-print-directory flat-single-test || status=1; \
+	$(MAKE) --no-print-directory flat-single-mutants || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	$(MAKE) --no-print-directory check-views || status=1; \
 	$(MAKE) --no-print-directory check-views-fault || status=1; \
 	exit $$status
 
 # The command's verdict decides, and the own checks run either way. The ECO
-# rounds are built beside the base's whole run, and the own checks beside
-# stepping B's.
+# rounds are built beside the base's whole run, the metal-only change beside
+# stepping B's, and the own checks beside A1's. Two whole runs never overlap.
 signoff: gds
 	signoff lock
 	status=0; \
 	$(MAKE) --no-print-directory -k -j2 signoff-base eco || status=1; \
-	$(MAKE) --no-print-directory -k -j2 signoff-b own-checks || status=1; \
+	$(MAKE) --no-print-directory -k -j2 signoff-b metal-eco || status=1; \
+	$(MAKE) --no-print-directory -k -j2 signoff-a1 own-checks || status=1; \
+	$(MAKE) --no-print-directory signoff-b1 || status=1; \
+	$(MAKE) --no-print-directory timing-review-all || status=1; \
 	exit $$status
