@@ -90,7 +90,7 @@ Command                                         Result
                                                 round, in ``build/eco/ecoN``
 ``make check-eco``                              macros, power grid, clock tree and the
                                                 disturbed count against the base
-``make check-eco-fault``                        the same check on seven bad layouts
+``make check-eco-fault``                        the same check on eight bad layouts
 ``make equiv-eco``                              each round's netlist against the base's
 ``make final-checks-b``                         four-state check, scan shift simulation and
                                                 floorplan check of the last round
@@ -115,3 +115,70 @@ The repair of the router stops when it cannot raise the worst endpoint, and
 then takes back what it sized. A round that leaves one endpoint out of reach
 of sizing must first mend that endpoint by other means, as round 2 did with
 the clock of the input unit.
+
+5. Metal-only Change
+====================
+
+5.1 Method
+----------
+
+Revisions A1 and B1 add ``CTRL.FLAT_SINGLE`` (specification, section 14) to
+the final databases of the base and of stepping B by a change of the metal
+and via layers alone. The function is written as a patch of the RTL
+(``eco/flat_single/rtl.patch``) and its test as a patch of the testbench
+(``tb.patch``), which make applies to copies in ``build/flat_single``. The
+patched RTL is synthesized there only so that sign-off can prove the layouts
+equal to it. No netlist of the change is committed, because the script
+builds the change anew on each database.
+
+``eco/flat_single/metal_eco.tcl`` reads a final database and works on
+register names, which synthesis and every timing round keep. It copies the
+part of ``u_regs.enable``'s data cone that depends on ``enable`` or
+``w_data[0]`` onto spares, with the spare flop and ``w_data[1]`` in their
+places, and shares the write decode and the reset. It adds the read-back
+term to ``s_axi_rdata[1]`` from the read address and handshake registers,
+and gates the mapper's entry flops for FIRST and LAST on their way to the
+issue path, leaving each flop's hold mux and scan path alone. Each gate takes
+the nearest free spare of its function. A new net that reaches more than
+250 um from a spare of drive 2 gets a spare ``buf_4`` at its driver. The
+spare flop is clocked from the configuration clock gate's leaf that clocks
+``enable``, stitched into its chain before the nearest flop of that leaf,
+and takes its scan enable. Only the nets whose pins changed lose their wires
+and are routed again, incrementally. An antenna fault on them takes a spare
+diode and another routing pass. No cell is added, removed, moved or resized,
+and fill stays as it is.
+
+5.2 Rerunning
+-------------
+
+The steps are listed below.
+
+==============================================  =============================================
+Command                                         Result
+==============================================  =============================================
+``make flat-single-sources``                    patched copies of the RTL, testbench and
+                                                design file in ``build/flat_single``
+``make flat-single-synth``                      the patched RTL synthesized
+``make metal-eco``                              A1 and B1, to ``a1/6_final.gds`` and
+                                                ``b1/6_final.gds``
+``make compat-test``                            the locked testbench on the patched RTL
+``make flat-single-test``                       the patched testbench on the patched RTL
+``make flat-single-mutants``                    mutants of the new logic against the patched
+                                                testbench
+``signoff run signoff/lectoure_dfts_a1.toml``   whole sign-off of A1, and ``_b1`` of B1
+==============================================  =============================================
+
+The script takes under two minutes on four threads, and the finishing report
+and GDS merge about two more. Its log (``a1/metal_eco.log``) lists each
+spare taken with its distance to its farthest load and driver, the buffered
+nets, the scan link and every rerouted net.
+
+5.3 Spares left
+---------------
+
+A0 and B0 hold 143 clusters of 2,888 spare cells, and B0 has exactly A0's
+spares, since the timing rounds keep them fixed. The change takes 21 of them,
+so 2,867 are left on each of A1 and B1 for a later fix, among them 285 spare
+flops. The clusters at the register file and the mapper that the change
+used are listed in its record.
+
