@@ -31,17 +31,18 @@ comma := ,
 space := $(subst ,, )
 EQUIV_LIBS = $(subst $(space),$(comma) ,$(foreach lib,$(SYNTH_LIBS),'$(lib)'))
 
-# Proves the netlist of database $(1) equal to the RTL, in folder $(2). The
-# scan outputs come off both sides, since the RTL ties them low. The checker
-# refuses inputs in its working folder and paths through links, so the inputs
-# go one folder below.
+# Proves the netlist of database $(1) equal to the RTL, in folder $(2); $(3)
+# and $(4) name other RTL files and their synthesis folder. The scan outputs
+# come off both sides, since the RTL ties them low. The checker refuses inputs
+# in its working folder and paths through links, so the inputs go one folder
+# below.
 define EQUIV_RUN
 	rm -rf $(2)
 	mkdir -p $(2)/in
 	$(SYNTH_EXE) ref --top $(DESIGN) $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) \
 	  --remove-port scan_out -o $(2)/in/reference.v \
-	  --findings $(2)/in/findings.txt $(RTL_FILES)
-	cp -r $(SYNTH_DIR)/stages $(2)/in/stages
+	  --findings $(2)/in/findings.txt $(or $(3),$(RTL_FILES))
+	cp -r $(or $(4),$(SYNTH_DIR))/stages $(2)/in/stages
 	ODB_FILE=$(1) NETLIST_FILE=$(2)/in/netlist.v $(PNR_CMD) $(PROJECT_DIR)/flow/eq_netlist.tcl
 	sed "s|@LIBERTY@|$(EQUIV_LIBS)|" $(PROJECT_DIR)/tools/eqcheck.yaml > $(2)/job.yaml
 	cd $(2) && $(EQUIV_EXE) --config job.yaml
@@ -54,6 +55,14 @@ equiv: $(RESULTS_DIR)/3_3_place_gp.odb
 
 equiv-final: $(RESULTS_DIR)/6_final.def
 	$(call EQUIV_RUN,$(RESULTS_DIR)/6_final.odb,$(EQUIV_DIR)-final)
+
+# A1 and B1 against the patched RTL, registers free. The databases are
+# checked, not rebuilt.
+.PHONY: equiv-metal
+equiv-metal:
+	test -f $(FS_SYNTH) -a -f $(ECO_HOME)/a1/6_final.odb -a -f $(ECO_HOME)/b1/6_final.odb
+	$(call EQUIV_RUN,$(ECO_HOME)/a1/6_final.odb,$(EQUIV_DIR)-a1,$(FS_RTL),$(FS_DIR)/synth)
+	$(call EQUIV_RUN,$(ECO_HOME)/b1/6_final.odb,$(EQUIV_DIR)-b1,$(FS_RTL),$(FS_DIR)/synth)
 
 # ------------------------------------------------------------------------------
 # Simulation
