@@ -185,6 +185,7 @@ own-checks:
 	$(MAKE) --no-print-directory eco-checks || status=1; \
 	$(MAKE) --no-print-directory final-checks-a1 || status=1; \
 	$(MAKE) --no-print-directory final-checks-b1 || status=1; \
+	$(MAKE) --no-print-directory equiv-metal || status=1; \
 	$(MAKE) --no-print-directory compat-test || status=1; \
 	$(MAKE) --no-print-directory flat-single-test || status=1; \
 	$(MAKE) --no-print-directory flat-single-mutants || status=1; \
