@@ -211,7 +211,76 @@ new one, for example::
 The random toggles of the in-flight step did not catch that mutant, since
 none of them fell inside the three issue cycles of a one-block cluster.
 
-6. Weaknesses
+6. Mutant Check
+===============
+
+``make flat-single-mutants`` checks that the patched testbench sees faults
+in the FLAT_SINGLE logic, where the mutant check of the sign-off command
+drew none. It copies the patched RTL (``build/flat_single/rtl``) once for
+each mutant, makes one edit with sed, and runs the compatibility test with
+``--patched`` and the runs ``regs`` and ``flat_single`` on the copy. The
+unmutated RTL runs first and must pass. A mutant is caught when one of the
+runs fails. The target fails when the unmutated RTL fails, when a mutant
+survives, or when an edit or a build cannot be made. The changed lines of
+every edit are counted against the patched RTL, so an edit that matches
+nothing stops the check and is never taken for a pass. The output goes to
+``build/flat_single/mutants`` (make variable ``FS_MUTANT_DIR``), with one
+folder for each mutant and the table in ``summary.txt``.
+
+The mutants are given below with the runs that catch them on A1. Mutants 11
+and 12 complete the set: LAST alone, and the per-beat sampling with the
+entry's own FIRST and LAST held.
+
+=== ===============  =====================================================  =========================
+#   Mutant           Edit                                                   Caught by
+=== ===============  =====================================================  =========================
+1   no_reset         ``flat_single <= 1'b0`` removed from the AXI reset      ``flat_single``
+                     branch of ``dfts_regs``
+2   strobe_1         The bit written in a CTRL branch of its own under       ``regs``, ``flat_single``
+                     ``w_strb[1]`` instead of with ENABLE under
+                     ``w_strb[0]``
+3   data_bit_0       ``flat_single <= w_data[0]``                            ``regs``, ``flat_single``
+4   read_bit_2       CTRL read as ``{29'd0, flat_single, 1'b0, enable}``     ``regs``, ``flat_single``
+5   read_zero        CTRL read as ``{30'd0, 1'b0, enable}``                  ``regs``, ``flat_single``
+6   first_only       ``issue_control.last = next_entry[MAP_LAST]``           ``flat_single``
+7   last_only        ``issue_control.first = next_entry[MAP_FIRST]``         ``flat_single``
+8   first_alone      ``issue_control.first = next_entry[MAP_FIRST] &         ``flat_single``
+                     ~flat_single``
+9   every_beat       Beats 1 and 2 issued with ``block_first &               ``flat_single``
+                     ~(flat_single & block_last)`` and ``block_last &
+                     ~(flat_single & block_first)``
+10  inverted         ``.flat_single (~flat_single)`` at the mapper in        ``regs``, ``flat_single``
+                     ``lectoure_dfts``
+11  last_alone       ``issue_control.last = next_entry[MAP_LAST] &           ``flat_single``
+                     ~flat_single``
+12  every_beat_raw   As 9, with ``block_first`` and ``block_last`` loaded    ``flat_single``
+                     from ``next_entry``
+=== ===============  =====================================================  =========================
+
+The unmutated RTL passes and all twelve mutants are caught, so
+``tb.patch`` was left as it was. The check takes about two minutes, one
+build and two runs for each RTL. The steps of ``flat_single`` that catch
+each mutant are given below.
+
+===========  ===========================================================================
+Mutants      First errors in ``flat_single``
+===========  ===========================================================================
+1            CTRL reads 00000002 after the AXI reset of the idle step
+2 to 5       Byte strobe step, CTRL read-back
+6 to 8, 11   One-block step with the bit set, from its first symbol
+9            Stall sweep from 0 to 1, holds 105 and 106 (3 errors)
+10           One-block step with the bit clear, from its first symbol
+12           Both stall sweeps, holds 105 and 106 (6 errors)
+===========  ===========================================================================
+
+Mutant 9 is caught in the sweep from 0 to 1 alone. A block whose entry was
+taken with the bit set holds FIRST and LAST already cleared, so a change to
+0 inside it cannot show. The check was seen to fail on three bad inputs:
+the RTL of A0 (the unmutated runs fail, exit 1), a patched copy with the
+reset line of the bit respaced (mutant 1 matches nothing, exit 2), and a
+patched copy that resets the bit twice (mutant 1 survives, exit 1).
+
+7. Weaknesses
 =============
 
 The points below are not covered, or only in part.

@@ -69,3 +69,16 @@ endef
 
 $(eval $(call METAL_ECO,a1,base))
 $(eval $(call METAL_ECO,b1,$(ECO_LAST)))
+
+# ------------------------------------------------------------------------------
+# Mutants of the FLAT_SINGLE logic
+# ------------------------------------------------------------------------------
+
+FS_MUTANT_DIR ?= $(FS_DIR)/mutants
+
+.PHONY: flat-single-mutants
+
+# The unmutated RTL first, then each mutant through the patched testbench's
+# regs and flat_single runs
+flat-single-mutants: $(FS_DIR)/design.json
+	bash $(FS_HOME)/run_mutants.sh --rtl $(FS_DIR)/rtl --out $(FS_MUTANT_DIR)
