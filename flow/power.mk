@@ -6,7 +6,7 @@
 POWER_BASE_RUN ?= $(PROJECT_DIR)/build/signoff/$(DESIGN)
 POWER_BASE_DEF ?= $(RESULTS_DIR)/6_final.def
 POWER_B_RUN    ?= $(PROJECT_DIR)/build/signoff/$(DESIGN)_b
-POWER_B_DEF    ?= $(BUILD_DIR)/results/sky130hd/$(DESIGN)/eco2/6_final.def
+POWER_B_DEF    ?= $(BUILD_DIR)/results/sky130hd/$(DESIGN)/$(ECO_LAST)/6_final.def
 POWER_ORIGIN   ?= $(PROJECT_DIR)/build/cell-origin/lists
 POWER_OUT      ?= $(PROJECT_DIR)/build/power
 

@@ -10,7 +10,7 @@ related_clocks = [["clk", "axi_clk"]]   # axi_clk is clk divided by two, edge-al
 # Stepping B is the last ECO round's layout. A single round is signed off with
 # -D round=ecoN.
 [vars]
-round = "eco2"
+round = "eco1"
 
 [files]
 synth = "build/lectoure_dfts/synth/lectoure_dfts.v"

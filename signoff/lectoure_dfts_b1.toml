@@ -22,7 +22,7 @@ gds   = "build/lectoure_dfts/results/sky130hd/lectoure_dfts/b1/6_final.gds"
 # Only wires and vias change: the same cells in the same places, fill
 # included, and the same ports, pins and outline as the start.
 [frozen]
-start  = "build/lectoure_dfts/results/sky130hd/lectoure_dfts/eco2/6_final.def"
+start  = "build/lectoure_dfts/results/sky130hd/lectoure_dfts/eco1/6_final.def"
 keep   = ["base_layers", "ports", "pins", "pin_order", "outline"]
 
 # ------------------------------------------------------------------------------
