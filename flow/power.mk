@@ -7,6 +7,10 @@ POWER_BASE_RUN ?= $(PROJECT_DIR)/build/signoff/$(DESIGN)
 POWER_BASE_DEF ?= $(RESULTS_DIR)/6_final.def
 POWER_B_RUN    ?= $(PROJECT_DIR)/build/signoff/$(DESIGN)_b
 POWER_B_DEF    ?= $(BUILD_DIR)/results/sky130hd/$(DESIGN)/$(ECO_LAST)/6_final.def
+POWER_A1_RUN   ?= $(PROJECT_DIR)/build/signoff/$(DESIGN)_a1
+POWER_A1_DEF   ?= $(BUILD_DIR)/results/sky130hd/$(DESIGN)/a1/6_final.def
+POWER_B1_RUN   ?= $(PROJECT_DIR)/build/signoff/$(DESIGN)_b1
+POWER_B1_DEF   ?= $(BUILD_DIR)/results/sky130hd/$(DESIGN)/b1/6_final.def
 POWER_ORIGIN   ?= $(PROJECT_DIR)/build/cell-origin/lists
 POWER_OUT      ?= $(PROJECT_DIR)/build/power
 
@@ -20,7 +24,12 @@ power-report:
 	  > $(POWER_OUT)/base.txt
 	$(POWER_GROUPS) --run $(POWER_B_RUN) --def $(POWER_B_DEF) --name "stepping B (12.0 ns)" \
 	  > $(POWER_OUT)/stepping_b.txt
-	@grep -A8 '^TOTAL' $(POWER_OUT)/base.txt $(POWER_OUT)/stepping_b.txt | grep -E 'rebuilt|report.json'
+	$(POWER_GROUPS) --run $(POWER_A1_RUN) --def $(POWER_A1_DEF) --name "A1 (12.5 ns)" \
+	  > $(POWER_OUT)/a1.txt
+	$(POWER_GROUPS) --run $(POWER_B1_RUN) --def $(POWER_B1_DEF) --name "B1 (12.0 ns)" \
+	  > $(POWER_OUT)/b1.txt
+	@grep -A8 '^TOTAL' $(POWER_OUT)/base.txt $(POWER_OUT)/stepping_b.txt $(POWER_OUT)/a1.txt $(POWER_OUT)/b1.txt \
+	  | grep -E 'rebuilt|report.json'
 
 # The same on a copy of the base's run whose instances.tsv has one line cut
 # short: it must fail, and on that line.
