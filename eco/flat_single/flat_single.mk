@@ -45,16 +45,30 @@ $(FS_SYNTH): $(FS_DIR)/design.json tools/synth.tcl $(SDC_FILE)
 # Metal-only change of a routed database
 # ------------------------------------------------------------------------------
 
-FS_SOURCES := $(FS_HOME)/metal_eco.tcl $(PROJECT_DIR)/flow/route_setup.tcl
+FS_SOURCES := $(FS_HOME)/metal_eco.tcl $(FS_HOME)/check_nets.py $(PROJECT_DIR)/flow/route_setup.tcl
+FS_CHECK_NETS = $(PYTHON_EXE) $(FS_HOME)/check_nets.py
 
-# A1 from the base, B1 from the last timing round
+# A1 from the base, B1 from the last timing round. The router moves a few
+# wires of neighbouring nets to make way, so each pass that changed a net
+# outside the change holds those nets in the next pass, up to six passes.
 define METAL_ECO
 $(ECO_HOME)/$(1)/6_1_fill.odb: $(ECO_HOME)/$(2)/6_final.gds $(FS_SOURCES)
 	rm -rf $(ECO_HOME)/$(1)
 	mkdir -p $(ECO_HOME)/$(1)
-	PROJECT_DIR=$(PROJECT_DIR) ECO_START_ODB=$(ECO_HOME)/$(2)/6_final.odb ECO_OUT_DIR=$(ECO_HOME)/$(1) \
-	  $(PNR_CMD) $(FS_HOME)/metal_eco.tcl > $(ECO_HOME)/$(1)/metal_eco.log 2>&1 \
-	  || { tail -20 $(ECO_HOME)/$(1)/metal_eco.log; exit 1; }
+	: > $(ECO_HOME)/$(1)/held_nets.txt
+	for pass in 1 2 3 4 5 6; do \
+	  PROJECT_DIR=$(PROJECT_DIR) ECO_START_ODB=$(ECO_HOME)/$(2)/6_final.odb ECO_OUT_DIR=$(ECO_HOME)/$(1) \
+	    ECO_HELD_NETS=$(ECO_HOME)/$(1)/held_nets.txt \
+	    $(PNR_CMD) $(FS_HOME)/metal_eco.tcl > $(ECO_HOME)/$(1)/metal_eco.log 2>&1 \
+	    || { tail -20 $(ECO_HOME)/$(1)/metal_eco.log; exit 1; }; \
+	  status=0; $(FS_CHECK_NETS) $(ECO_HOME)/$(2)/6_final.def $(ECO_HOME)/$(1)/6_1_fill.def \
+	    $(ECO_HOME)/$(1)/metal_eco.log --held $(ECO_HOME)/$(1)/held_nets.txt \
+	    > $(ECO_HOME)/$(1)/check_nets_$$$$pass.log || status=$$$$?; \
+	  tail -1 $(ECO_HOME)/$(1)/check_nets_$$$$pass.log; \
+	  test $$$$status -ne 2 || exit 1; \
+	  test $$$$status -ne 0 || break; \
+	  test $$$$pass -lt 6 || { echo "metal ECO: nets outside the change still move after six passes"; exit 1; }; \
+	done
 	cp $(ECO_HOME)/$(2)/6_final.sdc $(ECO_HOME)/$(1)/6_1_fill.sdc
 	grep -E "^(spare|used|buffered|FLAT_SINGLE|moved|antenna|===)" $(ECO_HOME)/$(1)/metal_eco.log
 
@@ -66,6 +80,24 @@ $(ECO_HOME)/$(1)/6_final.gds: $(ECO_HOME)/$(1)/6_1_fill.odb $(PROJECT_DIR)/flow/
 
 metal-eco-$(1): $(ECO_HOME)/$(1)/6_final.gds $(FS_SYNTH)
 endef
+
+# The final DEFs of A1 and B1 against their starts, and the same check on a
+# copy of A1 with one wire of a net outside the change moved, which must fail
+# on that net.
+.PHONY: check-metal-nets check-metal-nets-fault
+check-metal-nets:
+	$(FS_CHECK_NETS) $(ECO_HOME)/base/6_final.def $(ECO_HOME)/a1/6_final.def $(ECO_HOME)/a1/metal_eco.log
+	$(FS_CHECK_NETS) $(ECO_HOME)/$(ECO_LAST)/6_final.def $(ECO_HOME)/b1/6_final.def $(ECO_HOME)/b1/metal_eco.log
+
+check-metal-nets-fault:
+	mkdir -p $(FS_DIR)/faults
+	awk '/^NETS / { inside = 1 } inside && /^    - net[0-9]+ / { name = $$2 } \
+	     inside && name != "" && !done && /NEW met1 \( [0-9]+ [0-9]+ \) \( [0-9]+ \* \)/ \
+	       { sub(/\( [0-9]+ \* \)/, "( 1 * )"); done = 1 } \
+	     /;$$/ { name = "" } { print }' $(ECO_HOME)/a1/6_final.def > $(FS_DIR)/faults/moved_wire.def
+	bash $(PROJECT_DIR)/tests/expect_fail.sh $(FS_DIR)/faults/check_nets.log \
+	  '^    changed but not rerouted by the change: net[0-9]+$$' \
+	  $(FS_CHECK_NETS) $(ECO_HOME)/base/6_final.def $(FS_DIR)/faults/moved_wire.def $(ECO_HOME)/a1/metal_eco.log
 
 $(eval $(call METAL_ECO,a1,base))
 $(eval $(call METAL_ECO,b1,$(ECO_LAST)))

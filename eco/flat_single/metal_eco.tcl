@@ -480,7 +480,9 @@ attach [$target findITerm SCD] $flat_q
 # ------------------------------------------------------------------------------
 
 # The cut tie nets, the moved loads' nets and the new nets lose their
-# detailed wires. Every other net keeps its wires.
+# detailed wires. Every other net is held dont_touch while the router runs,
+# since it otherwise moves wires of neighbouring nets to make way (seven
+# nets in the first build of A1).
 proc reroute {} {
   foreach net [dict values $::touched] {
     set wire [$net getWire]
@@ -490,8 +492,23 @@ proc reroute {} {
   }
   puts "nets to route: [dict size $::touched]"
   global_route -end_incremental
-  detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1 \
-    -output_drc $::env(ECO_OUT_DIR)/eco_route_drc.rpt
+
+  set held {}
+  foreach name $::held_names {
+    set net [$::block findNet $name]
+    if {$net ne "NULL" && ![dict exists $::touched $name]} {
+      $net setSpecial
+      lappend held $net
+    }
+  }
+  set report $::env(ECO_OUT_DIR)/eco_route_drc.rpt
+  detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1 -output_drc $report
+  foreach net $held {
+    $net clearSpecial
+  }
+  if {[file size $report] > 0} {
+    utl::error FLW 918 "metal ECO: the router left violations, see $report"
+  }
 }
 
 # A new net that runs further than a drive-2 spare meets the slew limit over
@@ -525,6 +542,12 @@ foreach net $new_net_list {
 }
 
 puts "spares used: [llength $used], new nets: $new_nets"
+set held_names {}
+if {[info exists ::env(ECO_HELD_NETS)]} {
+  set file [open $::env(ECO_HELD_NETS)]
+  set held_names [split [string trim [read $file]]]
+  close $file
+}
 reroute
 set rerouted [dict keys $touched]
 
@@ -605,3 +628,4 @@ foreach name [lsort $rerouted] {
   puts "  rerouted $name"
 }
 write_db $::env(ECO_OUT_DIR)/6_1_fill.odb
+write_def $::env(ECO_OUT_DIR)/6_1_fill.def
