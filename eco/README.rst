@@ -144,8 +144,11 @@ the nearest free spare of its function. A new net that reaches more than
 spare flop is clocked from the configuration clock gate's leaf that clocks
 ``enable``, stitched into its chain before the nearest flop of that leaf,
 and takes its scan enable. Only the nets whose pins changed lose their wires
-and are routed again, incrementally. An antenna fault on them takes a spare
-diode and another routing pass. No cell is added, removed, moved or resized,
+and are routed again, incrementally. The router moves a few wires of
+neighbouring nets to make way, so make compares each pass's DEF with the
+start by shape (``eco/flat_single/check_nets.py``) and runs the change again
+with the nets that moved held as special nets, until none moves. An antenna
+fault on the rerouted nets takes a spare diode and another routing pass. No cell is added, removed, moved or resized,
 and fill stays as it is.
 
 5.2 Rerunning
@@ -165,6 +168,8 @@ Command                                         Result
 ``make flat-single-test``                       the patched testbench on the patched RTL
 ``make flat-single-mutants``                    mutants of the new logic against the patched
                                                 testbench
+``make check-metal-nets``                       every net outside the change keeps its wires
+                                                (``-fault`` on a moved wire)
 ``signoff run signoff/lectoure_dfts_a1.toml``   whole sign-off of A1, and ``_b1`` of B1
 ==============================================  =============================================
 

@@ -186,6 +186,8 @@ own-checks:
 	$(MAKE) --no-print-directory final-checks-a1 || status=1; \
 	$(MAKE) --no-print-directory final-checks-b1 || status=1; \
 	$(MAKE) --no-print-directory equiv-metal || status=1; \
+	$(MAKE) --no-print-directory check-metal-nets || status=1; \
+	$(MAKE) --no-print-directory check-metal-nets-fault || status=1; \
 	$(MAKE) --no-print-directory compat-test || status=1; \
 	$(MAKE) --no-print-directory flat-single-test || status=1; \
 	$(MAKE) --no-print-directory flat-single-mutants || status=1; \
