@@ -489,6 +489,35 @@ foreach mode {func shift} {
     }
   }
 }
+# Paths through the spares in use
+set used_spares {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match "spare_*" [$inst getName]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && ![string match "spare_*_tie" [$net getName]]} {
+      lappend used_spares [list [$inst getName] [[$iterm getMTerm] getName]]
+    }
+  }
+}
+if {[llength $used_spares] > 0} {
+  title $report "4. Paths through the Spares in Use"
+  puts $report "The worst setup path in func mode at $slow_corner and the worst hold path at"
+  puts $report "$fast_corner through the output of each spare that a change has taken, in ns.\n"
+  puts $report [format "%-28s %8s %8s  %s" Spare Setup Hold "Setup path"]
+  foreach spare [lsort -index 0 $used_spares] {
+    lassign $spare name pin
+    set through [get_pins $name/$pin]
+    set setup_end [lindex [find_timing_paths -through $through -path_delay max -scenes func_slow] 0]
+    set hold_end  [lindex [find_timing_paths -through $through -path_delay min -scenes func_fast] 0]
+    if {$setup_end eq "" || $hold_end eq ""} {
+      error "timing_review: no timed path through $name/$pin"
+    }
+    puts $report [format "%-28s %8.3f %8.3f  %s -> %s" $name [get_property $setup_end slack] \
+      [get_property $hold_end slack] [get_full_name [get_property $setup_end startpoint]] \
+      [get_full_name [get_property $setup_end endpoint]]]
+  }
+}
 close $report
 
 puts [format "timing_review: %s reviewed in %d s" $::env(LEVEL) [expr {[clock seconds] - $started}]]
