@@ -114,3 +114,16 @@ FS_MUTANT_DIR ?= $(FS_DIR)/mutants
 # regs and flat_single runs
 flat-single-mutants: $(FS_DIR)/design.json
 	bash $(FS_HOME)/run_mutants.sh --rtl $(FS_DIR)/rtl --out $(FS_MUTANT_DIR)
+
+# ------------------------------------------------------------------------------
+# Masks that the change touches
+# ------------------------------------------------------------------------------
+
+# Each drawing layer of A1 and B1 against its start's GDS, by XOR
+.PHONY: metal-masks
+metal-masks:
+	mkdir -p $(FS_DIR)
+	$(PYTHON_EXE) $(FS_HOME)/mask_diff.py $(ECO_HOME)/base/6_final.gds $(ECO_HOME)/a1/6_final.gds \
+	  | tee $(FS_DIR)/masks_a1.txt
+	$(PYTHON_EXE) $(FS_HOME)/mask_diff.py $(ECO_HOME)/$(ECO_LAST)/6_final.gds $(ECO_HOME)/b1/6_final.gds \
+	  | tee $(FS_DIR)/masks_b1.txt
