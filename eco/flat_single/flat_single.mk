@@ -99,6 +99,10 @@ check-metal-nets-fault:
 	  '^    changed but not rerouted by the change: net[0-9]+$$' \
 	  $(FS_CHECK_NETS) $(ECO_HOME)/base/6_final.def $(FS_DIR)/faults/moved_wire.def $(ECO_HOME)/a1/metal_eco.log
 
+# The router's result depends on its thread count, so it is pinned to the
+# count that built the layouts of record.
+$(ECO_HOME)/a1/6_1_fill.odb $(ECO_HOME)/b1/6_1_fill.odb: NUM_CORES = 4
+
 $(eval $(call METAL_ECO,a1,base))
 $(eval $(call METAL_ECO,b1,$(ECO_LAST)))
 
