@@ -53,6 +53,10 @@ r29    599e0c1   release, stopped     --        --        --          --        
 r30    18e8a8a   release run, both    +0.096    0.00      +0.123      0          0      45.46% util.
 r31    36b25bd   release run, both    +0.096    0.00      +0.123      0          0      45.46% util.
 r32    36b25bd   eco1 (1.1), whole    +0.076    0.00      +0.123      0          0      45.46% util.
+r33    b05a29e   A0, whole sign-off   +0.410    0.00      +0.128      0          0      45.45% util.
+r34    b05a29e   B0, eco1 at 12.0 ns  +0.095    0.00      +0.128      --         0      43 disturbed
+r35    452dadc   A1, whole sign-off   +0.409    0.00      +0.126      0          0      electrical fail
+r35    452dadc   B1, own checks       --        --        --          --         0      0 cells changed
 =====  ========  ===================  ========  ========  ==========  =========  =====  ===============
 
 Runs r03 to r08 were made while the clock-tree, routing and repair hooks
@@ -96,14 +100,18 @@ missed the message of another ECO fault run, fixed in 3139415. Run r31 is
 the release run of commit 36b25bd, which rebuilt the same layouts, gave
 SIGNOFF PASS at both levels and passed every own check and fault run; its
 slacks are stepping B's setup and the worse hold of the two. Run r32 is the
-whole sign-off run of ECO round 1 of release 1.1, which passed. The DRC column is the router's
-count of violations.
+whole sign-off run of ECO round 1 of release 1.1, which passed. Run r33 is
+A0, the base of release 1.2 with spare cells, and r34 its stepping B, B0,
+one timing round. Run r35 is A1 and B1, the metal-only change of both.
+A1's whole run failed only on the slew of nets that the change made long.
+The DRC column is the router's count of violations.
 
 2. Records
 ==========
 
 Each run has a record ``rNN_*.rst`` in this folder. ``signoff.csv`` keeps
-the recorded figures of both levels, written by the sign-off command with
-``--record``, now those of release 1.1 from r28. Release 1.0's figures came
-from r11 and r18 and are kept in the history of this file at commit 79305fc.
-``layout.png`` is the routed base of r28, ``layout_b.png`` its ECO round 2.
+the recorded figures of every level, written by the sign-off command with
+``--record``, now those of release 1.2 from r33 to r35. The figures of
+releases 1.0 and 1.1 are kept in the history of this file at commits
+79305fc and 36b25bd. ``layout.png`` is the routed A0 of r33,
+``layout_b.png`` its stepping B, B0.

@@ -6,14 +6,30 @@ lectoure_dfts,core_area_um2,7.79775e+06
 lectoure_dfts,die_area_um2,8.26611e+06
 lectoure_dfts,excepted_endpoints,8
 lectoure_dfts,exceptions,8
-lectoure_dfts,hold_slack_ns,0.122945
+lectoure_dfts,hold_slack_ns,0.127744
 lectoure_dfts,max_delays_ns,37.5
 lectoure_dfts,period_ns,12.5
 lectoure_dfts,power_mw,98.8882
-lectoure_dfts,setup_slack_ns,0.132387
+lectoure_dfts,setup_slack_ns,0.409766
 lectoure_dfts,synth_cells,71634
 lectoure_dfts,timed_endpoints,41290
 lectoure_dfts,wire_length_um,5.70929e+06
+lectoure_dfts_a1,bench_latency_cycles,1532
+lectoure_dfts_a1,bench_symbol_cycles,1828
+lectoure_dfts_a1,cell_area_um2,990775
+lectoure_dfts_a1,core_area_um2,7.79775e+06
+lectoure_dfts_a1,die_area_um2,8.26611e+06
+lectoure_dfts_a1,eco_cells_changed,0
+lectoure_dfts_a1,excepted_endpoints,8
+lectoure_dfts_a1,exceptions,8
+lectoure_dfts_a1,hold_slack_ns,0.126339
+lectoure_dfts_a1,max_delays_ns,37.5
+lectoure_dfts_a1,period_ns,12.5
+lectoure_dfts_a1,power_mw,98.6716
+lectoure_dfts_a1,setup_slack_ns,0.409491
+lectoure_dfts_a1,synth_cells,71126
+lectoure_dfts_a1,timed_endpoints,41294
+lectoure_dfts_a1,wire_length_um,5.66568e+06
 lectoure_dfts_b,bench_latency_cycles,1532
 lectoure_dfts_b,bench_symbol_cycles,1828
 lectoure_dfts_b,cell_area_um2,991123
