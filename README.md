@@ -13,8 +13,8 @@ interrupt, targeted at 80 MHz (base revision) and 83.33 MHz (stepping B).
 
 A0, the base revision of release 1.2 (run r33): set A along the north edge,
 set B along the south edge, the engine in the channel between them, the map
-RAM in the south-east, and 143 clusters of spare cells spread over the
-standard-cell area.
+RAM in the south-east. Its 143 clusters of spare cells, spread over the
+standard-cell area, are too small to show at this scale.
 
 ![Routed layout of stepping B](runs/layout_b.png)
 
@@ -65,7 +65,8 @@ from a clean checkout has not yet been compared with these layouts.
 The table gives each target against the measured result of each revision.
 Release 1.0's figures come from the whole runs r11 (base) and r18 (stepping
 B), which release run r20 repeated, release 1.1's from its release run r31,
-and release 1.2's from the whole runs named in the header. Power rests on
+and release 1.2's from runs r33 to r35 as the release table names them
+(B0's slack from its slack group, B1's figures from its own checks). Power rests on
 the SRAMs' typical views and stated power, so it is an estimate.
 
 | Target | Limit | 1.0 base | 1.0 B | 1.1 base | 1.1 B | 1.2 A0 | 1.2 B0 | 1.2 A1 | 1.2 B1 |
