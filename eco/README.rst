@@ -173,8 +173,9 @@ Command                                         Result
 ``signoff run signoff/lectoure_dfts_a1.toml``   whole sign-off of A1, and ``_b1`` of B1
 ==============================================  =============================================
 
-The script takes under two minutes on four threads, and the finishing report
-and GDS merge about two more. Its log (``a1/metal_eco.log``) lists each
+Each pass of the script takes about a minute on four threads, and the shape
+comparison half a minute. A1 and B1 took four passes each, and the finishing
+report and GDS merge about two minutes more. Its log (``a1/metal_eco.log``) lists each
 spare taken with its distance to its farthest load and driver, the buffered
 nets, the scan link and every rerouted net.
 
