@@ -418,8 +418,8 @@ nets at the slow corner. The findings and their fixes are given below.
      - The bit reaches the mapper through a spare ``buf_4``, and every new
        net longer than 250 um gets one at its driver.
      - sign-off ``electrical`` of A1 (r35), which still fails: that buffered
-       net reads 0.60 ns, and 68 other pins on nets that the change made
-       long break the limit too (open, r35 section 5)
+       net reads 0.60 ns, and pins on other nets that the change made
+       long break the limit too, 69 in all (open, r35 section 5)
    * - 5.4
      - The cluster count did not follow the stated rule: the bank gap
        points lie more than 20 um from a bank and are kept, which gives 131
