@@ -146,7 +146,9 @@ RTL (``EQUIVALENT (exit 0)`` each, registers free, ``scan_en`` held at 0).
 The hand-off views of A1 and B1 passed their check against the layouts.
 Sign-off's frozen check of B1 alone (``--only frozen``) found no change of
 the base layers, ports, pins, pin order or outline against B0, with 55 nets
-rerouted. B1 has had no whole sign-off run.
+rerouted. Its slack and electrical groups alone (``--only slack,electrical``)
+gave setup +0.095 ns and hold +0.126 ns at 12.0 ns, and failed electrical on
+the same 69 pins as A1. B1 has had no whole sign-off run.
 
 5. Electrical Failure
 =====================

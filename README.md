@@ -42,7 +42,7 @@ outline, the macros and the power grid of release 1.0.
 | 1.2 | not declared | A0, base | 12.5 ns (80 MHz) | whole run r33: 29 of 30 checks pass, record renewed |
 | 1.2 | not declared | B0, stepping B | 12.0 ns (83.33 MHz) | slack group of r34; whole run open |
 | 1.2 | not declared | A1, metal fix of A0 | 12.5 ns (80 MHz) | whole run r35: 29 of 30 checks pass, electrical fails (pending) |
-| 1.2 | not declared | B1, metal fix of B0 | 12.0 ns (83.33 MHz) | own checks and sign-off frozen check only (r35) |
+| 1.2 | not declared | B1, metal fix of B0 | 12.0 ns (83.33 MHz) | sign-off frozen, slack and electrical groups (r35): electrical fails (pending) |
 
 Release 1.0 is rebuilt from commit 79305fc (`git checkout 79305fc && make
 signoff`), whose release run r20 took 164 minutes. Release 1.1 is rebuilt
@@ -66,7 +66,7 @@ The table gives each target against the measured result of each revision.
 Release 1.0's figures come from the whole runs r11 (base) and r18 (stepping
 B), which release run r20 repeated, release 1.1's from its release run r31,
 and release 1.2's from runs r33 to r35 as the release table names them
-(B0's slack from its slack group, B1's figures from its own checks). Power rests on
+(B0's slack from its slack group, B1's from its slack group and own checks). Power rests on
 the SRAMs' typical views and stated power, so it is an estimate.
 
 | Target | Limit | 1.0 base | 1.0 B | 1.1 base | 1.1 B | 1.2 A0 | 1.2 B0 | 1.2 A1 | 1.2 B1 |
@@ -77,8 +77,8 @@ the SRAMs' typical views and stated power, so it is an estimate.
 | of which SRAM stated / SRAM Liberty | none | 61.0 / 38.6 | 61.0 / 40.2 | 61.0 / 6.9 | 61.0 / 7.1 | 61.0 / 6.8 | -- | 61.0 / 6.8 | -- |
 | of which clock tree / flops / data buffers / other logic | none | 10.8 / 12.2 / 12.9 / 5.3 | 11.2 / 12.7 / 13.5 / 5.6 | 6.7 / 6.4 / 12.3 / 5.7 | 7.0 / 6.7 / 12.8 / 5.9 | 6.8 / 6.4 / 12.1 / 5.6 | -- | 6.8 / 6.4 / 12.1 / 5.6 | -- |
 | of which spare cells | none | -- | -- | -- | -- | 0.00 | -- | 0.00 | -- |
-| Setup, func, ss 100 C | slack >= 0 | +0.156 ns | +0.088 ns | +0.132 ns | +0.096 ns | +0.410 ns | +0.095 ns | +0.409 ns | -- |
-| Hold, ff -40 C | slack >= 0 | +0.112 ns | +0.113 ns | +0.123 ns | +0.123 ns | +0.128 ns | +0.128 ns | +0.126 ns | -- |
+| Setup, func, ss 100 C | slack >= 0 | +0.156 ns | +0.088 ns | +0.132 ns | +0.096 ns | +0.410 ns | +0.095 ns | +0.409 ns | +0.095 ns |
+| Hold, ff -40 C | slack >= 0 | +0.112 ns | +0.113 ns | +0.123 ns | +0.123 ns | +0.128 ns | +0.128 ns | +0.126 ns | +0.126 ns |
 | Static IR drop (VDD / VSS) | 3% | 0.12% / 0.10% | 0.13% / 0.10% | 0.085% / 0.070% | 0.085% / 0.070% | 0.085% / 0.070% | -- | 0.085% / 0.070% | -- |
 | Synthesized cells | about 38,000 planned; sign-off ceiling 114,000 | 70,061 | 70,061 | 71,634 | 71,634 | 71,634 | 71,634 | 71,126 | 71,126 |
 | Standard cells after layout, spares apart | none | 105,272 | 105,272 | 109,688 | 109,688 | 108,382 | 108,382 | 108,382 | 108,382 |
@@ -135,8 +135,9 @@ Open:
   renewed the figure. Stepping B's round passed sign-off's slack group
   (+0.095 ns) and the own ECO checks (r34), and its whole run is open. A1's
   whole run passed 29 of 30 checks and fails `electrical` (below, and
-  `signoff/pending`). B1 has had its own checks and sign-off's frozen
-  check only. The release run of all four levels from a clean checkout
+  `signoff/pending`). B1 has had its own checks and sign-off's frozen,
+  slack (+0.095 ns, +0.126 ns) and electrical groups, and fails electrical
+  on the same pins. The release run of all four levels from a clean checkout
   (`make signoff SIGNOFF_FLAGS=--release`) has not been made.
 - The metal-only change breaks the 0.5 ns slew limit on 69 pins of A1
   (worst 1.91 ns) and the capacitance limit on 2, because it extends
