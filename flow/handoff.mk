@@ -157,6 +157,7 @@ check-views-run: handoff-views
 VIEWS_FAULT_DIR := $(PROJECT_DIR)/build/views-check/fault
 
 check-views-fault:
+	rm -rf $(VIEWS_FAULT_DIR)
 	$(MAKE) --no-print-directory handoff-views HANDOFF_ODB=$(HANDOFF_BASE_ODB) \
 	  HANDOFF_DIR=$(PROJECT_DIR)/build/handoff/base HANDOFF_PERIOD=12.5
 	$(MAKE) --no-print-directory check-views-fault-run HANDOFF_ODB=$(HANDOFF_BASE_ODB) \

@@ -169,9 +169,11 @@ Open:
   prove A0's and A1's final netlists equal to their RTL, with `scan_en` held
   at 0.
 - Mutants 2, 92, 97 and 107 survive the locked testbench alone and are
-  shown unobservable at the ports in the testbench notes (section 7).
-  Mutant 15 survives it too; the test that catches it is in the testbench
-  patch of A1 and B1 (`eco/flat_single/tb.patch`), and in
+  shown unobservable at the ports in the testbench notes (section 7), and
+  with the internal-state bench 92 and 97 still survive (r33). Mutant 15
+  survives the locked testbench too; the test that catches it is in the
+  testbench patch of A1 and B1 (`eco/flat_single/tb.patch`), whose whole
+  run caught 96.7% of all mutants by the testbench alone (r35), and in
   `tests/patches/reset_release_check.patch` for A0 and B0, whose testbench
   is locked.
 - The hand-off views read the write data ports (`s_axi_wdata`) up to 70 ps
