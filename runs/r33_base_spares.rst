@@ -92,3 +92,19 @@ cells, as in release 1.0, and hold repair made 513 cells against 1,007. At
 the fast corner, 69 hold endpoints repaired in the tree step and 61 repaired
 at global route sit between 0 and the 0.15 ns margin. The rows marked --
 are not given by origin in r14, which gives them by step (its section 2).
+
+3. Own Checks
+=============
+
+The own checks of A0 passed: the four-state check and the scan shift
+simulation of the final netlist (eight chains of 1,249 flops, the 286 spare
+flops tied off and exempt), the floorplan check (45.45%), the spare check
+and the pin table. ``make equiv-final`` proved the final netlist equal to
+the RTL (``EQUIVALENT (exit 0)``, ``scan_en`` held at 0). Every fault run of
+``make fault-checks`` failed on its bad input with its own message, the
+untied spare flop (``spare flop spare_0_sdfxtp_1_0 is off the chains but not
+tied off``) and the moved cluster (``cluster 0 is centred at (706.4,
+147.4), 599.8 um from its grid point``) among them. The views of A0 passed
+their check against the layout, and both views fault runs failed as they
+must once their folder was emptied of a timing table that the release 1.1
+layout had left there.
