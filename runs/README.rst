@@ -54,7 +54,7 @@ r30    18e8a8a   release run, both    +0.096    0.00      +0.123      0         
 r31    36b25bd   release run, both    +0.096    0.00      +0.123      0          0      45.46% util.
 r32    36b25bd   eco1 (1.1), whole    +0.076    0.00      +0.123      0          0      45.46% util.
 r33    b05a29e   A0, whole sign-off   +0.410    0.00      +0.128      0          0      45.45% util.
-r34    b05a29e   B0, eco1 at 12.0 ns  +0.095    0.00      +0.128      --         0      43 disturbed
+r34    ebf42d5   B0, whole sign-off   +0.095    0.00      +0.128      0          0      43 disturbed
 r35    452dadc   A1, whole sign-off   +0.409    0.00      +0.126      0          0      electrical fail
 r35    452dadc   B1, own checks       --        --        --          --         0      0 cells changed
 =====  ========  ===================  ========  ========  ==========  =========  =====  ===============

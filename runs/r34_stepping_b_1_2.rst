@@ -54,5 +54,20 @@ worked over thousands of paths that already met the clock. Its count of
 ``make equiv-eco`` proved round 1's final netlist equal to the base's in
 strict mode, register by register with scan, in 6.2 s. The eight fault runs
 of the ECO check, the spare fault among them, failed as they must (``make
-eco-checks``). The whole sign-off run of stepping B is given in the table of
-runs.
+eco-checks``).
+
+The whole sign-off run of stepping B (``--record``) gave SIGNOFF PASS::
+
+  PASS  electrical   19 of 19 items passed
+  PASS  slack        36 of 36 items passed
+  PASS  ir           drop/VDD 0.084944 %, drop/VSS 0.070222 % (at most 3)
+  PASS  drc          3 of 3 items passed
+  PASS  goals        7 of 7 items passed
+  figures: ... power_mw=100.24 period_ns=12 setup_slack_ns=0.094714
+           hold_slack_ns=0.12774 ... eco_cells_changed=61
+  SIGNOFF PASS lectoure_dfts_b: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Sign-off counts each cell that legalization moved beside its resize (43
+resized and 18 of them moved), so its 61 stands for the own count's 43. The
+run was not a release run. Power is 100.24 mW, against 100.51 mW of release
+1.1's stepping B.

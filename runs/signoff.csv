@@ -32,17 +32,17 @@ lectoure_dfts_a1,timed_endpoints,41294
 lectoure_dfts_a1,wire_length_um,5.66568e+06
 lectoure_dfts_b,bench_latency_cycles,1532
 lectoure_dfts_b,bench_symbol_cycles,1828
-lectoure_dfts_b,cell_area_um2,991123
+lectoure_dfts_b,cell_area_um2,990954
 lectoure_dfts_b,core_area_um2,7.79775e+06
 lectoure_dfts_b,die_area_um2,8.26611e+06
-lectoure_dfts_b,eco_cells_changed,687
+lectoure_dfts_b,eco_cells_changed,61
 lectoure_dfts_b,excepted_endpoints,8
 lectoure_dfts_b,exceptions,8
-lectoure_dfts_b,hold_slack_ns,0.122945
+lectoure_dfts_b,hold_slack_ns,0.127745
 lectoure_dfts_b,max_delays_ns,36
 lectoure_dfts_b,period_ns,12
-lectoure_dfts_b,power_mw,100.507
-lectoure_dfts_b,setup_slack_ns,0.096207
+lectoure_dfts_b,power_mw,100.238
+lectoure_dfts_b,setup_slack_ns,0.094714
 lectoure_dfts_b,synth_cells,71634
 lectoure_dfts_b,timed_endpoints,41290
-lectoure_dfts_b,wire_length_um,5.70986e+06
+lectoure_dfts_b,wire_length_um,5.65737e+06

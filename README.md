@@ -40,7 +40,7 @@ outline, the macros and the power grid of release 1.0.
 | 1.1 | 36b25bd | Base | 12.5 ns (80 MHz) | SIGNOFF PASS, release run r31 |
 | 1.1 | 36b25bd | Stepping B | 12.0 ns (83.33 MHz) | SIGNOFF PASS, release run r31 |
 | 1.2 | not declared | A0, base | 12.5 ns (80 MHz) | whole run r33: 29 of 30 checks pass, record renewed |
-| 1.2 | not declared | B0, stepping B | 12.0 ns (83.33 MHz) | slack group of r34; whole run open |
+| 1.2 | not declared | B0, stepping B | 12.0 ns (83.33 MHz) | SIGNOFF PASS, whole run r34 (not a release run) |
 | 1.2 | not declared | A1, metal fix of A0 | 12.5 ns (80 MHz) | whole run r35: 29 of 30 checks pass, electrical fails (pending) |
 | 1.2 | not declared | B1, metal fix of B0 | 12.0 ns (83.33 MHz) | sign-off frozen, slack and electrical groups (r35): electrical fails (pending) |
 
@@ -56,7 +56,7 @@ chip's clock tree of release 1.1 is balanced to the latency of commit
 
 Release 1.2 is built by this tree. Its four levels were built by the
 tree's scripts and checked in runs r33 to r35, with whole sign-off runs of
-A0 and A1. Its release run from a clean checkout has not been made, and
+A0, B0 and A1. Its release run from a clean checkout has not been made, and
 A1 fails one check, so release 1.2 is not declared (see Status). A rebuild
 from a clean checkout has not yet been compared with these layouts.
 
@@ -66,20 +66,20 @@ The table gives each target against the measured result of each revision.
 Release 1.0's figures come from the whole runs r11 (base) and r18 (stepping
 B), which release run r20 repeated, release 1.1's from its release run r31,
 and release 1.2's from runs r33 to r35 as the release table names them
-(B0's slack from its slack group, B1's from its slack group and own checks). Power rests on
+(B1's from its slack group and own checks). Power rests on
 the SRAMs' typical views and stated power, so it is an estimate.
 
 | Target | Limit | 1.0 base | 1.0 B | 1.1 base | 1.1 B | 1.2 A0 | 1.2 B0 | 1.2 A1 | 1.2 B1 |
 |---|---|---|---|---|---|---|---|---|---|
 | Latency of a 1,200-point symbol | 1,560 cycles | 1,532 | 1,532 | 1,532 | 1,532 | 1,532 | 1,532 | 1,532 | 1,532 |
 | Symbol interval, never-idle source | 5,700 cycles | 1,828 | 1,828 | 1,828 | 1,828 | 1,828 | 1,828 | 1,828 | 1,828 |
-| Power, workload, typical | 115 mW (1.1 on) | 140.9 mW | 144.2 mW | 98.9 mW | 100.5 mW | 98.7 mW | -- | 98.7 mW | -- |
-| of which SRAM stated / SRAM Liberty | none | 61.0 / 38.6 | 61.0 / 40.2 | 61.0 / 6.9 | 61.0 / 7.1 | 61.0 / 6.8 | -- | 61.0 / 6.8 | -- |
-| of which clock tree / flops / data buffers / other logic | none | 10.8 / 12.2 / 12.9 / 5.3 | 11.2 / 12.7 / 13.5 / 5.6 | 6.7 / 6.4 / 12.3 / 5.7 | 7.0 / 6.7 / 12.8 / 5.9 | 6.8 / 6.4 / 12.1 / 5.6 | -- | 6.8 / 6.4 / 12.1 / 5.6 | -- |
-| of which spare cells | none | -- | -- | -- | -- | 0.00 | -- | 0.00 | -- |
+| Power, workload, typical | 115 mW (1.1 on) | 140.9 mW | 144.2 mW | 98.9 mW | 100.5 mW | 98.7 mW | 100.2 mW | 98.7 mW | -- |
+| of which SRAM stated / SRAM Liberty | none | 61.0 / 38.6 | 61.0 / 40.2 | 61.0 / 6.9 | 61.0 / 7.1 | 61.0 / 6.8 | 61.0 / 7.1 | 61.0 / 6.8 | -- |
+| of which clock tree / flops / data buffers / other logic | none | 10.8 / 12.2 / 12.9 / 5.3 | 11.2 / 12.7 / 13.5 / 5.6 | 6.7 / 6.4 / 12.3 / 5.7 | 7.0 / 6.7 / 12.8 / 5.9 | 6.8 / 6.4 / 12.1 / 5.6 | 7.1 / 6.7 / 12.6 / 5.8 | 6.8 / 6.4 / 12.1 / 5.6 | -- |
+| of which spare cells | none | -- | -- | -- | -- | 0.00 | 0.00 | 0.00 | -- |
 | Setup, func, ss 100 C | slack >= 0 | +0.156 ns | +0.088 ns | +0.132 ns | +0.096 ns | +0.410 ns | +0.095 ns | +0.409 ns | +0.095 ns |
 | Hold, ff -40 C | slack >= 0 | +0.112 ns | +0.113 ns | +0.123 ns | +0.123 ns | +0.128 ns | +0.128 ns | +0.126 ns | +0.126 ns |
-| Static IR drop (VDD / VSS) | 3% | 0.12% / 0.10% | 0.13% / 0.10% | 0.085% / 0.070% | 0.085% / 0.070% | 0.085% / 0.070% | -- | 0.085% / 0.070% | -- |
+| Static IR drop (VDD / VSS) | 3% | 0.12% / 0.10% | 0.13% / 0.10% | 0.085% / 0.070% | 0.085% / 0.070% | 0.085% / 0.070% | 0.085% / 0.070% | 0.085% / 0.070% | -- |
 | Synthesized cells | about 38,000 planned; sign-off ceiling 114,000 | 70,061 | 70,061 | 71,634 | 71,634 | 71,634 | 71,634 | 71,126 | 71,126 |
 | Standard cells after layout, spares apart | none | 105,272 | 105,272 | 109,688 | 109,688 | 108,382 | 108,382 | 108,382 | 108,382 |
 | Spare cells (in use) | none | -- | -- | -- | -- | 2,888 (0) | 2,888 (0) | 2,888 (21) | 2,888 (21) |
@@ -87,8 +87,8 @@ the SRAMs' typical views and stated power, so it is an estimate.
 | Cells changed, metal-only change | 0 | -- | -- | -- | -- | -- | -- | 0 | 0 |
 | Mutants caught by the testbench (all / control) | 85% / 70% | 93% / 80% | same | 93% / 85% | same | 93% / 80% | same | 97% / 80% | same |
 | Coverage by the testbench (lines / branches) | 90% / 90% | 99.85% / 99.47% | same | 99.85% / 96.81% | same | 99.85% / 96.81% | same | 99.85% / 96.81% | same |
-| Router DRC / antenna, DRC (kit deck) / LVS | clean | clean | clean | clean | clean | clean | -- | clean | -- |
-| Utilization, spares included | 45% | 44.93% | 44.93% | 45.44% | 45.46% | 45.45% | 45.45% | 45.45% | 45.46% |
+| Router DRC / antenna, DRC (kit deck) / LVS | clean | clean | clean | clean | clean | clean | clean | clean | -- |
+| Utilization, spares included | 45% | 44.93% | 44.93% | 45.44% | 45.46% | 45.45% | 45.46% | 45.45% | 45.46% |
 
 The power groups are those of `flow/power_groups.py` (specification,
 section 13), with the SRAMs' Liberty power in one figure. The tolerated
@@ -132,8 +132,8 @@ Open:
 - Release 1.2 is not declared. A0 passed 29 of the 30 checks of its whole
   run r33 and failed only `record`, because its setup slack had moved from
   release 1.1's +0.132 ns to +0.410 ns; the slack group run with `--record`
-  renewed the figure. Stepping B's round passed sign-off's slack group
-  (+0.095 ns) and the own ECO checks (r34), and its whole run is open. A1's
+  renewed the figure. B0 gave SIGNOFF PASS in its whole run r34 (100.2 mW,
+  +0.095 ns, +0.128 ns), which was not a release run. A1's
   whole run passed 29 of 30 checks and fails `electrical` (below, and
   `signoff/pending`). B1 has had its own checks and sign-off's frozen,
   slack (+0.095 ns, +0.126 ns) and electrical groups, and fails electrical
