@@ -57,6 +57,7 @@ r33    b05a29e   A0, whole sign-off   +0.410    0.00      +0.128      0         
 r34    ebf42d5   B0, whole sign-off   +0.095    0.00      +0.128      0          0      43 disturbed
 r35    452dadc   A1, whole sign-off   +0.409    0.00      +0.126      0          0      electrical fail
 r35    452dadc   B1, own checks       --        --        --          --         0      0 cells changed
+r36    636a75a   timing review, all   +0.092    0.00      +0.126      --         --     4 levels
 =====  ========  ===================  ========  ========  ==========  =========  =====  ===============
 
 Runs r03 to r08 were made while the clock-tree, routing and repair hooks
@@ -104,6 +105,7 @@ whole sign-off run of ECO round 1 of release 1.1, which passed. Run r33 is
 A0, the base of release 1.2 with spare cells, and r34 its stepping B, B0,
 one timing round. Run r35 is A1 and B1, the metal-only change of both.
 A1's whole run failed only on the slew of nets that the change made long.
+Run r36 is the timing review of the four levels.
 The DRC column is the router's count of violations.
 
 2. Records
