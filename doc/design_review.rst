@@ -356,7 +356,9 @@ layout, timing, power or the netlists.
        unit's gate. Latency and the tolerated skew between the clocks were
        measured again (integration notes, section 4).
      - sign-off ``slack`` and ``clocks`` of release run r30, and ``make
-       clock-skew-budget`` on the layouts of r28
+       clock-skew-budget`` on the layouts of r28; for release 1.2 ``make
+       timing-review`` (r36: worst register gate enable +3.480 ns on A0 and
+       +2.980 ns on B0)
    * - 4.7
      - A change that holds a load-following enable at 1 changes no port or
        register value, so the locked testbench cannot catch such a mutant,
