@@ -259,11 +259,14 @@ module dfts_input
     to_hold    = 1'b0;
     to_eos     = discard_to_eos;
 
+    // in_ready was loaded from can_start one edge earlier, so a first pair
+    // taken while idle starts even if ENABLE has fallen since. Only
+    // load_done ends load_free, and it cannot rise while idle.
     case (state)
       STATE_IDLE,
       STATE_DISCARD: begin
         if (take_first) begin
-          if (can_start) begin
+          if (can_start || state == STATE_IDLE) begin
             start = 1'b1;
           end else begin
             to_hold = 1'b1;

@@ -8,6 +8,7 @@ module input_tb;
 
   localparam int MAX_ERRORS = 20;
   localparam int ANY_CYCLE  = -1;
+  localparam int WAIT_LIMIT = 4000;
 
   logic clk = 1'b0;
   logic rst = 1'b1;
@@ -334,12 +335,157 @@ module input_tb;
   endtask
 
   // ==========================================================================
+  // Enable boundary
+  // ==========================================================================
+
+  task automatic offer(input logic [63:0] data, input bit sos, input bit eos);
+    in_valid = 1'b1;
+    in_data  = data;
+    in_sos   = sos;
+    in_eos   = eos;
+    in_sof   = 1'b0;
+  endtask
+
+  // Waits at most WAIT_LIMIT cycles for the offered pair, and expects its
+  // write one edge after the transfer.
+  task automatic take(input string name, input int n_rb, input int pair, output bit taken);
+    int wait_cycles = 0;
+    while (!in_ready && wait_cycles < WAIT_LIMIT) begin
+      step();
+      wait_cycles++;
+    end
+    taken = in_ready;
+    if (!taken) begin
+      fail($sformatf("%s: pair %0d not taken within %0d cycles", name, pair, WAIT_LIMIT));
+      return;
+    end
+    expect_write(n_rb, pair, in_data);
+    expect_writes[expect_writes.size() - 1].cycle = cycle + 1;
+    step();
+    in_valid = 1'b0;
+  endtask
+
+  task automatic send_rest(input string name, input int n_rb, output bit taken);
+    int pairs = 6 * n_rb;
+    for (int pair = 1; pair < pairs; pair++) begin
+      while ($urandom_range(999) < gap_permille) begin
+        in_valid = 1'b0;
+        step();
+      end
+      offer(random_pair(), 1'b0, pair == pairs - 1);
+      take(name, n_rb, pair, taken);
+      if (!taken) begin
+        return;
+      end
+    end
+  endtask
+
+  // A time-out leaves the unit inside a symbol, so the unit is reset and the
+  // expected writes, symbols and events are dropped.
+  task automatic recover();
+    in_valid   = 1'b0;
+    enable     = 1'b1;
+    block_free = 1'b0;
+    rst        = 1'b1;
+    repeat (4) step();
+    rst = 1'b0;
+    expect_writes.delete();
+    expect_loads.delete();
+    expect_len    = count_len;
+    expect_size   = count_size;
+    expect_marker = count_marker;
+  endtask
+
+  // ENABLE falls at edge F while the unit is idle. A first pair at F+1 was
+  // let in by the in_ready loaded before the fall, so its symbol loads whole
+  // with ENABLE clear. A first pair at F+2 or later waits for ENABLE. With
+  // sets_busy the pair waits for a load set, which is freed at F-1.
+  task automatic enable_fall(input string name, input int n_rb, input bit sets_busy, input int offset);
+    logic [63:0] data;
+    bit          taken;
+    int          wait_cycles = 0;
+
+    // idle and enabled
+    page_size[page] = 7'(n_rb);
+    enable          = 1'b1;
+    block_free      = sets_busy;
+    data            = random_pair();
+    step();
+    while (in_ready == sets_busy && wait_cycles < WAIT_LIMIT) begin
+      step();
+      wait_cycles++;
+    end
+    checks++;
+    if (in_ready == sets_busy || load_free == sets_busy) begin
+      fail($sformatf("%s: in_ready %b load_free %b before the fall", name, in_ready, load_free));
+      recover();
+      return;
+    end
+
+    // first pair waits for a load set, freed at F-1
+    if (sets_busy) begin
+      offer(data, 1'b1, 1'b0);
+      check_ready_low(name, 10);
+      block_free = 1'b0;
+      checks++;
+      if (in_ready) begin
+        fail($sformatf("%s: in_ready high before the set was free", name));
+      end
+      step();
+    end
+
+    // ENABLE falls at F, in_ready is still high up to F+1
+    enable = 1'b0;
+    if (offset == 1) begin
+      offer(data, 1'b1, 1'b0);
+      checks++;
+      if (!(in_valid && in_ready)) begin
+        fail($sformatf("%s: first pair not transferred at F+1", name));
+      end
+      expect_loads.push_back(page_desc(page));
+      take(name, n_rb, 0, taken);
+      if (taken) begin
+        send_rest(name, n_rb, taken);
+      end
+      if (!taken) begin
+        recover();
+        return;
+      end
+      data = random_pair();
+    end else begin
+      checks++;
+      if (!in_ready) begin
+        fail($sformatf("%s: in_ready low in the cycle after ENABLE fell", name));
+      end
+      repeat (offset - 1) step();
+    end
+
+    // next first pair waits while ENABLE is clear
+    offer(data, 1'b1, 1'b0);
+    checks++;
+    if (in_ready) begin
+      fail($sformatf("%s: first pair taken with ENABLE clear", name));
+    end
+    check_ready_low(name, 20);
+    enable = 1'b1;
+    expect_loads.push_back(page_desc(page));
+    take(name, n_rb, 0, taken);
+    if (taken) begin
+      send_rest(name, n_rb, taken);
+    end
+    if (!taken) begin
+      recover();
+      return;
+    end
+    check_events(name);
+  endtask
+
+  // ==========================================================================
   // Tests
   // ==========================================================================
 
   initial begin
-    logic [63:0] data;
-    int          sizes [$];
+    int sizes [$];
 
     if (!$value$plusargs("vectors=%s", vectors)) begin
       $fatal(1, "no +vectors=DIR given");
@@ -468,33 +614,22 @@ module input_tb;
     check_events("back-to-back flips");
     gap_permille = 100;
 
-    // enable low while idle, then a first pair taken as enable falls
+    // enable low while idle
     enable = 1'b0;
     check_ready_low("enable low", 10);
     enable = 1'b1;
-    while (!in_ready) begin
-      step();
-    end
-    data = random_pair();
-    page_size[page] = 7'd1;
-    expect_loads.push_back(page_desc(page));
-    expect_write(1, 0, data);
-    in_valid = 1'b1;
-    in_data  = data;
-    in_sos   = 1'b1;
-    in_eos   = 1'b0;
-    in_sof   = 1'b0;
-    enable   = 1'b0;
-    step();
-    in_valid = 1'b0;
-    check_ready_low("enable fell with the first pair", 10);
-    enable = 1'b1;
-    for (int pair = 1; pair < 6; pair++) begin
-      data = random_pair();
-      expect_write(1, pair, data);
-      send_only(data, 1'b0, pair == 5, 1'b0);
-    end
-    check_events("enable");
+
+    // ENABLE falls just before a first pair from idle
+    enable_fall("enable fell, pair at F+1, N_RB 100", 100, 1'b0, 1);
+    enable_fall("enable fell, pair at F+1, N_RB 1", 1, 1'b0, 1);
+
+    // the same with the pair waiting for a set freed at F-1
+    enable_fall("enable fell, set freed at F-1, N_RB 1", 1, 1'b1, 1);
+    enable_fall("enable fell, set freed at F-1, N_RB 100", 100, 1'b1, 1);
+
+    // a first pair after the fall waits for ENABLE
+    enable_fall("enable fell, pair at F+2, N_RB 1", 1, 1'b0, 2);
+    enable_fall("enable fell, pair at F+5, N_RB 100", 100, 1'b0, 5);
 
     // no free load set
     block_free = 1'b1;
