@@ -89,8 +89,14 @@ Offset     Name            Access  Reset         Fields
 0x000      CTRL            RW      0x0000_0000   0 ENABLE: accept new symbols;
                                                  1 FLAT_SINGLE (A1, B1 only):
                                                  one-block clusters untapered
-0x004      STATUS          RO      0x0000_0000   0 PAGE: current map page; 1 FLIP_PENDING;
-                                                 2 BUSY (core): a symbol is in flight;
+0x004      STATUS          RO      0x0000_0000   0 PAGE: current map page;
+                                                 1 FLIP_PENDING: set from a page flip until
+                                                 its PAGE_FLIP is raised;
+                                                 2 BUSY (core): set from the transfer of a
+                                                 symbol's first pair (a held pair included)
+                                                 to the transfer of its last beat. A held
+                                                 pair keeps BUSY set until ENABLE is set
+                                                 again;
                                                  3 CORE_RESET (core): the core is in reset
 0x008      IRQ_STATUS      W1C     0x0000_0000   0 DONE, 1 LEN_ERR, 2 SIZE_ERR, 3 MARKER_ERR,
                                                  4 PAGE_FLIP
@@ -106,6 +112,9 @@ Offset     Name            Access  Reset         Fields
 to 0x7FC
 =========  ==============  ======  ============  ===============================================
 
+PAGE and FLIP_PENDING change one ``clk`` cycle after the transfer that flips
+the page, and BUSY one cycle after each transfer that sets or clears it.
+
 ``CTRL.FLAT_SINGLE`` exists on revisions A1 and B1 alone (specification,
 sections 6.3 and 14). On A0 and B0 bit 1 of CTRL is reserved, so software
 tells the revisions apart by writing the bit as 1 and reading it back.
@@ -113,7 +122,8 @@ tells the revisions apart by writing the bit as 1 and reading it back.
 The page toggles on a transfer with ``in_sos`` and ``in_sof``. After an AXI
 reset the page is 0, so software prepares page 1 for the first subframe
 that is marked with ``in_sof``. Symbols sent before any ``in_sof`` use page
-0.
+0. Symbols accepted before the reset keep their page, so software waits for
+STATUS.BUSY to clear before it writes the map.
 
 4. Ordering of Colliding Requests
 =================================
@@ -125,8 +135,13 @@ resource is given below.
 Requests                                    Outcome
 ==========================================  =====================================================
 AW and AR in the same cycle, or both        Both are taken. The write is done first and the
-pending                                     read waits for its B response, so the read returns
-                                            the written value.
+pending                                     read starts after the B handshake, so the read
+                                            returns the written value.
+A read and a write whose channels are       The slave takes no AR while AW or W is held, and
+taken in different cycles (W before AW      neither AW nor W while only a read is held, so the
+with an AR between them, or an AR before    transaction whose first channel is taken first goes
+AW and W)                                   first. An AR taken in the same cycle as AW or W
+                                            waits for that write.
 Write and read of one register in one       Cannot occur, since one transaction is open at a
 cycle                                       time.
 An event sets an IRQ_STATUS bit while a     The bit stays set (set wins).
@@ -136,13 +151,18 @@ A map write (port 0) and a mapper read      The write is held one cycle and the 
 A map write to a page in use by a symbol    The symbol sees the old or the new entry. The order
 in flight                                   is free.
 A page flip while symbols of the old page   They keep their descriptors and the old page.
-are queued or in the engine                 PAGE_FLIP is raised when the last of them drains.
-A second flip before PAGE_FLIP is raised    PAGE_FLIP is raised once, when every symbol accepted
-                                            before the second flip has drained.
+are queued or in the engine                 PAGE_FLIP is raised with the transfer of the last
+                                            beat of the last of them.
+A second flip before PAGE_FLIP is raised    PAGE_FLIP is raised once, with the transfer of the
+                                            last beat of the last symbol accepted before the
+                                            second flip.
 CTRL.ENABLE cleared while a symbol loads    The symbol completes. The next symbol waits until
                                             ENABLE is set again.
-CTRL.ENABLE set and a first pair offered    The pair is taken once the set is free. The enable
-                                            is sampled only at a symbol's first pair.
+CTRL.ENABLE cleared in the cycle before a   The pair starts its symbol, which loads and is
+first pair is transferred, with the input   sent. While the unit is idle, ``in_ready`` follows
+unit idle (specification, section 3.1)      ENABLE one ``clk`` cycle later.
+CTRL.ENABLE set and a first pair offered    The pair is taken once a load set is free. The
+                                            enable is sampled only at a symbol's first pair.
 A register write after a symbol's first     The symbol keeps the page, size, gains and taper
 pair                                        captured at its first pair.
 A write of ``CTRL.FLAT_SINGLE`` while a     Each one-block cluster of the symbol is sent with

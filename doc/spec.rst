@@ -133,17 +133,22 @@ the edge that clears the flops and one cycle for the event handshake
 ---------
 
 A pair is transferred on a rising edge of ``clk`` when ``in_valid`` and
-``in_ready`` are both high. ``in_data[31:0]`` holds sample 2n and
-``in_data[63:32]`` sample 2n+1. In each 32-bit sample, I is in bits 15:0 and
-Q in bits 31:16, two's complement. ``in_sos`` marks the first pair of a
-symbol and ``in_eos`` the last. ``in_sof`` marks the first symbol of a
+``in_ready`` are both high. The source may lower ``in_valid`` before a
+transfer, and only transferred pairs count. ``in_data[31:0]`` holds sample
+2n and ``in_data[63:32]`` sample 2n+1. In each 32-bit sample, I is in bits
+15:0 and Q in bits 31:16, two's complement. ``in_sos`` marks the first pair
+of a symbol and ``in_eos`` the last. ``in_sof`` marks the first symbol of a
 subframe and is valid only together with ``in_sos``.
 
-``in_ready`` never depends on ``in_valid`` or on the data in the same cycle.
-It is high when the input unit is inside a symbol (loading or discarding), or
-when it is idle with ``CTRL.ENABLE`` set and a free load set. It is low
-during the core reset, while a held first pair waits (below), and while a
-loaded symbol waits for the set swap.
+``in_ready`` comes from a register and never depends on ``in_valid`` or on
+the data in the same cycle. It is high when the input unit is inside a
+symbol (loading or discarding). While the unit is idle, ``in_ready`` follows
+``CTRL.ENABLE`` and a free load set one ``clk`` cycle later, and a first
+pair that it lets in always starts its symbol. A first pair transferred in
+the cycle after ENABLE is cleared therefore starts a symbol that loads and
+is sent with ENABLE clear. ``in_ready`` is low during the core reset, while
+a held first pair waits (section 3.2) and while a loaded symbol waits for
+the set swap. It can rise one cycle after the internal core reset ends.
 
 3.2 Symbol start and descriptor
 -------------------------------
@@ -153,12 +158,12 @@ When a pair with ``in_sos`` is transferred, the following happens in order.
 1. If ``in_sof`` is also set, the current page toggles (page flip).
 2. A descriptor is captured: the current page, that page's size N_RB, both of
    that page's cluster gains and the twelve taper weights.
-3. The symbol starts loading if the unit was idle. If the unit was inside a
-   symbol (loading it or discarding its last pairs), an open symbol is
-   closed with a length error (section 3.4) and the pair is held in a
-   one-pair register. ``in_ready`` is then low until a
-   load set is free and ``CTRL.ENABLE`` is set, when the held pair becomes
-   the first pair of the new symbol.
+3. The symbol starts loading if the unit was idle, or if it was discarding
+   pairs with ``CTRL.ENABLE`` set and a free load set. Otherwise a symbol
+   being loaded is closed with a length error (section 3.4) and the pair is
+   held in a one-pair register. ``in_ready`` is then low until a load set
+   is free and ``CTRL.ENABLE`` is set, when the held pair becomes the first
+   pair of the new symbol. Its own events are raised then.
 
 The descriptor travels with the symbol through the engine and the mapper.
 Register writes, page flips and AXI resets after that transfer never change
@@ -198,15 +203,17 @@ Pair without ``in_sos`` while idle  discarded                               none
 ==================================  ======================================  ===================  =========
 
 A page flip requested with ``in_sof`` happens on the transfer of that pair
-even if the symbol later ends with an error. A symbol of a disallowed size
-that the next ``in_sos`` ends raises SIZE_ERR only. While pairs are
-discarded after pair M/2, only ``in_sos`` ends the discard, and the
-discarded pairs raise no event (a pair with ``in_sof`` alone still raises
-MARKER_ERR). The pairs of a symbol that ends with a length error are still
-written into the load set, which is harmless since the symbol is sent as
-zeros. After a core reset the unit is
-idle, so a source that continues in mid-symbol has its pairs discarded with
-MARKER_ERR up to its next ``in_sos``.
+even if the symbol later ends with an error. SIZE_ERR is raised at the
+symbol's first pair, and a symbol of a disallowed size that the next
+``in_sos`` ends raises SIZE_ERR only. A symbol of a disallowed size is handed
+over at its first pair, so its zero beats can leave before its last pair is
+taken. While pairs are discarded after pair M/2, only ``in_sos`` ends the
+discard, and the discarded pairs raise no event (a pair with ``in_sof`` alone
+still raises MARKER_ERR). The pairs of a symbol that ends with a length error
+are still written into the load set, which is harmless since the symbol is
+sent as zeros. After a core reset the unit is idle, so a source that
+continues in mid-symbol has its pairs discarded with MARKER_ERR up to its
+next ``in_sos``.
 
 3.5 Output
 ----------
@@ -604,16 +611,19 @@ Map accesses are carried to ``clk`` as synchronous requests to
 
 The core raises five events: DONE (the last beat of a symbol is transferred
 at the output), LEN_ERR, SIZE_ERR, MARKER_ERR (section 3.4) and PAGE_FLIP.
-PAGE_FLIP is raised when every symbol accepted before the latest flip has
-drained, or at once if none is in flight.
+A symbol is in flight from the transfer of its first pair to the transfer
+of its last beat. PAGE_FLIP is raised with the transfer of the last beat of
+the last symbol accepted before the latest flip, or at once if none is in
+flight.
 
 Each event crosses to the AXI domain as a held level with acknowledge. The
 core sets its request flop, the AXI domain sets the status bit and its
 acknowledge flop, the core clears the request when it sees the acknowledge,
 and the AXI domain clears the acknowledge when the request is low. An event
-that recurs while its request is high merges with it. The handshake never
-uses a one-cycle pulse, so an event raised on either phase of ``clk`` is
-seen.
+that recurs during a handshake is kept pending and raises one more request
+when the handshake ends, so a status bit that software cleared in between
+is set again. The handshake never uses a one-cycle pulse, so an event
+raised on either phase of ``clk`` is seen.
 
 A core reset clears the core's requests. If a page flip is pending when the
 core reset starts, the reset discards the old page's symbols and the
@@ -623,7 +633,15 @@ reset clears the status bits and the acknowledges, and a request still high
 is reported after the reset ends.
 
 ``irq`` is the OR of the status bits whose enable is set, registered on
-``axi_clk``.
+``axi_clk``. With the event enabled and its previous handshake complete,
+``irq`` rises 4 or 5 ``clk`` cycles after the transfer that raises the event
+(the last beat for DONE, the pair for LEN_ERR, SIZE_ERR and MARKER_ERR), and
+5 or 6 cycles after it for PAGE_FLIP. The path holds the event flop, set at
+the transfer edge, the request flop (one cycle), the status bit at the next
+``axi_clk`` edge (one or two cycles, by the phase of ``axi_clk``) and the
+``irq`` flop (two cycles). PAGE_FLIP spends one more cycle in the flip
+counter. The events of a held pair count from the edge at which it becomes
+the first pair.
 
 9. Clock Gating, Scan and Sizing
 ================================
