@@ -29,12 +29,29 @@ needed, so ``eco/`` holds no patch.
 2. Rounds
 =========
 
-The rounds of release 1.1 are listed below with sign-off's figures before
-and after each (setup at the slow corner, hold at the fast corner, func mode),
-and the disturbed count against the base's 109,688 standard cells. They run
-on the release 1.1 base, whose SRAM port and register clock gates changed
-the netlist and the clock tree, so the rounds start from a new database with
-the same scripts (run r28).
+Stepping B of release 1.2 is one round, ``eco/round1.tcl``, on the release
+1.2 base. Its figures are listed below, before and after the round (setup
+at the slow corner and hold at the fast corner, func mode, at 12.0 ns), with
+the disturbed count against the base's 108,449 standard cells, spares left
+out (run r37). The figures before the round are the round script's timing on
+the base's sign-off extraction, and those after it are sign-off's slack
+group.
+
+=====  =============================  ==================  =================  ========  =========  ==============  ======
+Round  Changes                        Setup WNS (ns)      Setup TNS (ns)     Failing   Hold (ns)  Disturbed       Record
+=====  =============================  ==================  =================  ========  =========  ==============  ======
+1      sizing on the butterfly,       -0.355 to +0.066    -14.38 to 0        140 to 0  +0.118 to  596 (0.550%)    r37
+       crossbar to butterfly,                                                          +0.120
+       crossbar to mapper and
+       twiddle paths, 595 cells and
+       one clock driver, 163 of them
+       moved by legalization
+=====  =============================  ==================  =================  ========  =========  ==============  ======
+
+The rounds of earlier releases are kept below as history. Each ran on its
+own release's base with the scripts of its commit: release 1.1's two rounds
+at commit 36b25bd, and release 1.0's two rounds at commit 79305fc. The
+figures of release 1.1 are against its base's 109,688 standard cells.
 
 =====  =============================  ==================  =================  ========  =========  ==============  ======
 Round  Changes                        Setup WNS (ns)      Setup TNS (ns)     Failing   Hold (ns)  Disturbed       Record
@@ -47,15 +64,8 @@ Round  Changes                        Setup WNS (ns)      Setup TNS (ns)     Fai
        17 cells sized                                                                  +0.123                     r30, r31
 =====  =============================  ==================  =================  ========  =========  ==============  ======
 
-The first build of release 1.1 (commit 5bcfe0e, SRAM port gates alone) took
-the same two rounds from -0.251 to +0.055 and +0.070 ns, with 276 cells
-disturbed (r24).
-
-The setup figures before round 1 are the round script's timing on the base's
-sign-off extraction at 12.0 ns; the others are sign-off's slack group.
-
-The rounds of release 1.0, on the release 1.0 base, are listed below for
-reference, against that base's 105,272 standard cells.
+The rounds of release 1.0 are listed below against that base's 105,272
+standard cells.
 
 =====  =============================  ==================  =================  ========  =========  ==============  ======
 Round  Changes                        Setup WNS (ns)      Setup TNS (ns)     Failing   Hold (ns)  Disturbed       Record
@@ -113,8 +123,8 @@ router's timer.
 
 The repair of the router stops when it cannot raise the worst endpoint, and
 then takes back what it sized. A round that leaves one endpoint out of reach
-of sizing must first mend that endpoint by other means, as round 2 did with
-the clock of the input unit.
+of sizing must first mend that endpoint by other means, as round 2 of
+releases 1.0 and 1.1 did with the leaf clock inverters of the input unit.
 
 5. Metal-only Change
 ====================
@@ -139,17 +149,20 @@ places, and shares the write decode and the reset. It adds the read-back
 term to ``s_axi_rdata[1]`` from the read address and handshake registers,
 and gates the mapper's entry flops for FIRST and LAST on their way to the
 issue path, leaving each flop's hold mux and scan path alone. Each gate takes
-the nearest free spare of its function. A new net that reaches more than
+the nearest free spare of its function. A gate with an inverted input
+(``nand2b``, say), which the spare mix lacks, is built as its plain gate
+with a spare inverter on that input. A new net that reaches more than
 250 um from a spare of drive 2 gets a spare ``buf_4`` at its driver. The
 spare flop is clocked from the configuration clock gate's leaf that clocks
 ``enable``, stitched into its chain before the nearest flop of that leaf,
 and takes its scan enable. Only the nets whose pins changed lose their wires
-and are routed again, incrementally. The router moves a few wires of
-neighbouring nets to make way, so make compares each pass's DEF with the
-start by shape (``eco/flat_single/check_nets.py``) and runs the change again
-with the nets that moved held as special nets, until none moves. An antenna
-fault on the rerouted nets takes a spare diode and another routing pass. No cell is added, removed, moved or resized,
-and fill stays as it is.
+and are routed again, incrementally. The router moves wires of nets that
+are only dont_touch to make way, so every other net is marked special while
+it runs, and make compares the result with the start by shape
+(``eco/flat_single/check_nets.py``) and fails on any other net that changed.
+An antenna fault on the rerouted nets takes a spare diode and another
+routing pass. No cell is added, removed, moved or resized, and fill stays
+as it is.
 
 5.2 Rerunning
 -------------
@@ -173,9 +186,9 @@ Command                                         Result
 ``signoff run signoff/lectoure_dfts_a1.toml``   whole sign-off of A1, and ``_b1`` of B1
 ==============================================  =============================================
 
-Each pass of the script takes about a minute on four threads, and the shape
-comparison half a minute. A1 and B1 took four passes each, and the finishing
-report and GDS merge about two minutes more. Its log (``a1/metal_eco.log``) lists each
+The script takes about two minutes on eight threads, the shape comparison
+half a minute, and the finishing report and GDS merge about two minutes
+more. Its log (``a1/metal_eco.log``) lists each
 spare taken with its distance to its farthest load and driver, the buffered
 nets, the scan link and every rerouted net.
 

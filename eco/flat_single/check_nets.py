@@ -59,7 +59,6 @@ def main():
     parser.add_argument("start")
     parser.add_argument("changed")
     parser.add_argument("log")
-    parser.add_argument("--held")
     arguments = parser.parse_args()
 
     try:
@@ -83,9 +82,6 @@ def main():
         print(f"    rerouted but unchanged: {name}")
     for name in outside:
         print(f"    changed but not rerouted by the change: {name}")
-    if arguments.held and outside:
-        with open(arguments.held, "a") as handle:
-            handle.write("".join(f"{name}\n" for name in outside))
     if outside:
         print(f"check-nets: FAIL, {len(outside)} nets changed outside the change")
         return 1

@@ -48,27 +48,19 @@ $(FS_SYNTH): $(FS_DIR)/design.json tools/synth.tcl $(SDC_FILE)
 FS_SOURCES := $(FS_HOME)/metal_eco.tcl $(FS_HOME)/check_nets.py $(PROJECT_DIR)/flow/route_setup.tcl
 FS_CHECK_NETS = $(PYTHON_EXE) $(FS_HOME)/check_nets.py
 
-# A1 from the base, B1 from the last timing round. The router moves a few
-# wires of neighbouring nets to make way, so each pass that changed a net
-# outside the change holds those nets in the next pass, up to six passes.
+# A1 from the base, B1 from the last timing round. The script holds every
+# other net while the router runs, and the final DEF is compared with the
+# start by shape, so that a wire moved outside the change fails the stage.
 define METAL_ECO
 $(ECO_HOME)/$(1)/6_1_fill.odb: $(ECO_HOME)/$(2)/6_final.gds $(FS_SOURCES)
 	rm -rf $(ECO_HOME)/$(1)
 	mkdir -p $(ECO_HOME)/$(1)
-	: > $(ECO_HOME)/$(1)/held_nets.txt
-	for pass in 1 2 3 4 5 6; do \
-	  PROJECT_DIR=$(PROJECT_DIR) ECO_START_ODB=$(ECO_HOME)/$(2)/6_final.odb ECO_OUT_DIR=$(ECO_HOME)/$(1) \
-	    ECO_HELD_NETS=$(ECO_HOME)/$(1)/held_nets.txt \
-	    $(PNR_CMD) $(FS_HOME)/metal_eco.tcl > $(ECO_HOME)/$(1)/metal_eco.log 2>&1 \
-	    || { tail -20 $(ECO_HOME)/$(1)/metal_eco.log; exit 1; }; \
-	  status=0; $(FS_CHECK_NETS) $(ECO_HOME)/$(2)/6_final.def $(ECO_HOME)/$(1)/6_1_fill.def \
-	    $(ECO_HOME)/$(1)/metal_eco.log --held $(ECO_HOME)/$(1)/held_nets.txt \
-	    > $(ECO_HOME)/$(1)/check_nets_$$$$pass.log || status=$$$$?; \
-	  tail -1 $(ECO_HOME)/$(1)/check_nets_$$$$pass.log; \
-	  test $$$$status -ne 2 || exit 1; \
-	  test $$$$status -ne 0 || break; \
-	  test $$$$pass -lt 6 || { echo "metal ECO: nets outside the change still move after six passes"; exit 1; }; \
-	done
+	PROJECT_DIR=$(PROJECT_DIR) ECO_START_ODB=$(ECO_HOME)/$(2)/6_final.odb ECO_OUT_DIR=$(ECO_HOME)/$(1) \
+	  $$(PNR_CMD) $(FS_HOME)/metal_eco.tcl > $(ECO_HOME)/$(1)/metal_eco.log 2>&1 \
+	  || { tail -20 $(ECO_HOME)/$(1)/metal_eco.log; exit 1; }
+	$(FS_CHECK_NETS) $(ECO_HOME)/$(2)/6_final.def $(ECO_HOME)/$(1)/6_1_fill.def $(ECO_HOME)/$(1)/metal_eco.log \
+	  > $(ECO_HOME)/$(1)/check_nets.log || { tail -20 $(ECO_HOME)/$(1)/check_nets.log; exit 1; }
+	tail -1 $(ECO_HOME)/$(1)/check_nets.log
 	cp $(ECO_HOME)/$(2)/6_final.sdc $(ECO_HOME)/$(1)/6_1_fill.sdc
 	grep -E "^(spare|used|buffered|FLAT_SINGLE|moved|antenna|===)" $(ECO_HOME)/$(1)/metal_eco.log
 
@@ -101,7 +93,7 @@ check-metal-nets-fault:
 
 # The router's result depends on its thread count, so it is pinned to the
 # count that built the layouts of record.
-$(ECO_HOME)/a1/6_1_fill.odb $(ECO_HOME)/b1/6_1_fill.odb: NUM_CORES = 4
+$(ECO_HOME)/a1/6_1_fill.odb $(ECO_HOME)/b1/6_1_fill.odb: NUM_CORES = 8
 
 $(eval $(call METAL_ECO,a1,base))
 $(eval $(call METAL_ECO,b1,$(ECO_LAST)))

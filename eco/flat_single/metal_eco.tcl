@@ -144,6 +144,15 @@ proc take_spare {family point label} {
   return $best
 }
 
+proc has_spare {family} {
+  foreach inst $::spares {
+    if {[function_of [$inst getMaster]] eq $family} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Centre of the drivers of a list of nets and of a list of instances
 proc centre_of {items} {
   set sum_x 0
@@ -276,11 +285,23 @@ proc copy_net {net} {
     lassign [copy_net [pin_net $inst A]] input inverted
     set result [list $input [expr {!$inverted}]]
   } else {
+    # A gate with inverted inputs (nand2b, a21boi) that the spare mix lacks
+    # becomes its plain gate with an inverter on each such input.
+    set plain [regsub {^([a-z]+[0-9]+)b} $family {\1}]
+    set rewrite [expr {$plain ne $family && ![has_spare $family] && [has_spare $plain]}]
     set inputs {}
     foreach iterm [$inst getITerms] {
       if {[$iterm isInputSignal]} {
-        lappend inputs [[$iterm getMTerm] getName] [polarity {*}[copy_net [$iterm getNet]]]
+        set pin [[$iterm getMTerm] getName]
+        lassign [copy_net [$iterm getNet]] input inverted
+        if {$rewrite && [regsub {_N$} $pin {} pin]} {
+          set inverted [expr {!$inverted}]
+        }
+        lappend inputs $pin [polarity $input $inverted]
       }
+    }
+    if {$rewrite} {
+      set family $plain
     }
     set result [list [gate $family "copy of [$inst getName]" $inputs] 0]
   }
@@ -480,9 +501,9 @@ attach [$target findITerm SCD] $flat_q
 # ------------------------------------------------------------------------------
 
 # The cut tie nets, the moved loads' nets and the new nets lose their
-# detailed wires. Every other net is held dont_touch while the router runs,
-# since it otherwise moves wires of neighbouring nets to make way (seven
-# nets in the first build of A1).
+# detailed wires. Every other signal net is marked special while the router
+# runs, because the router moves wires of nets that are only dont_touch to
+# make way, and special nets are fixed obstacles to it.
 proc reroute {} {
   foreach net [dict values $::touched] {
     set wire [$net getWire]
@@ -494,13 +515,13 @@ proc reroute {} {
   global_route -end_incremental
 
   set held {}
-  foreach name $::held_names {
-    set net [$::block findNet $name]
-    if {$net ne "NULL" && ![dict exists $::touched $name]} {
+  foreach net [$::block getNets] {
+    if {![$net isSpecial] && ![dict exists $::touched [$net getName]]} {
       $net setSpecial
       lappend held $net
     }
   }
+  puts "nets held: [llength $held]"
   set report $::env(ECO_OUT_DIR)/eco_route_drc.rpt
   detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1 -output_drc $report
   foreach net $held {
@@ -542,12 +563,6 @@ foreach net $new_net_list {
 }
 
 puts "spares used: [llength $used], new nets: $new_nets"
-set held_names {}
-if {[info exists ::env(ECO_HELD_NETS)]} {
-  set file [open $::env(ECO_HELD_NETS)]
-  set held_names [split [string trim [read $file]]]
-  close $file
-}
 reroute
 set rerouted [dict keys $touched]
 
