@@ -874,11 +874,11 @@ The figures of the base's final layout in each release are given below.
 =============================================  ===========  ===========  ===========
 Item                                           Release 1.0  Release 1.1  Release 1.2
 =============================================  ===========  ===========  ===========
-Standard cells (denominator)                   105,272      109,133      108,382
-Spare cells (not counted)                      --           --           2,888
+Standard cells (denominator)                   105,272      109,133      108,449
+Spare cells (not counted)                      --           --           2,848
 Tap cells (not counted)                        69,213       69,213       69,213
-Fill cells (not counted)                       565,093      567,702      561,901
-Largest disturbed count within 4.0%            4,210        4,365        4,335
+Fill cells (not counted)                       565,093      567,702      565,680
+Largest disturbed count within 4.0%            4,210        4,365        4,337
 =============================================  ===========  ===========  ===========
 
 13. Power

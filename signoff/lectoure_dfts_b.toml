@@ -44,13 +44,13 @@ workload = "test=workload +period_ns=12.0"
 figure = "period_ns"
 max    = 12.0
 
-# 4% of the base's 108,382 standard-cell instances, with taps, fill, decap
-# and the 2,888 spare cells left out. No spare may change.
+# 4% of the base's 108,449 standard-cell instances, with taps, fill, decap
+# and the 2,848 spare cells left out. No spare may change.
 # A cell both resized and moved counts twice here; the own count takes it once.
 [[goal]]
 figure = "eco_cells_changed"
 value  = "cells_added + cells_removed + cells_resized + cells_moved"
-max    = 4335
+max    = 4337
 
 # ------------------------------------------------------------------------------
 # Macros
