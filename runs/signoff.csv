@@ -1,19 +1,19 @@
 name,figure,value
 lectoure_dfts,bench_latency_cycles,1532
 lectoure_dfts,bench_symbol_cycles,1828
-lectoure_dfts,cell_area_um2,989847
+lectoure_dfts,cell_area_um2,1.01635e+06
 lectoure_dfts,core_area_um2,7.79775e+06
 lectoure_dfts,die_area_um2,8.26611e+06
 lectoure_dfts,excepted_endpoints,8
 lectoure_dfts,exceptions,8
-lectoure_dfts,hold_slack_ns,0.127744
+lectoure_dfts,hold_slack_ns,0.120072
 lectoure_dfts,max_delays_ns,37.5
 lectoure_dfts,period_ns,12.5
-lectoure_dfts,power_mw,98.8882
-lectoure_dfts,setup_slack_ns,0.409766
-lectoure_dfts,synth_cells,71634
+lectoure_dfts,power_mw,98.9623
+lectoure_dfts,setup_slack_ns,0.145565
+lectoure_dfts,synth_cells,71591
 lectoure_dfts,timed_endpoints,41290
-lectoure_dfts,wire_length_um,5.70929e+06
+lectoure_dfts,wire_length_um,5.72667e+06
 lectoure_dfts_a1,bench_latency_cycles,1532
 lectoure_dfts_a1,bench_symbol_cycles,1828
 lectoure_dfts_a1,cell_area_um2,990775
@@ -32,17 +32,17 @@ lectoure_dfts_a1,timed_endpoints,41294
 lectoure_dfts_a1,wire_length_um,5.66568e+06
 lectoure_dfts_b,bench_latency_cycles,1532
 lectoure_dfts_b,bench_symbol_cycles,1828
-lectoure_dfts_b,cell_area_um2,990954
+lectoure_dfts_b,cell_area_um2,1.01774e+06
 lectoure_dfts_b,core_area_um2,7.79775e+06
 lectoure_dfts_b,die_area_um2,8.26611e+06
-lectoure_dfts_b,eco_cells_changed,61
+lectoure_dfts_b,eco_cells_changed,759
 lectoure_dfts_b,excepted_endpoints,8
 lectoure_dfts_b,exceptions,8
-lectoure_dfts_b,hold_slack_ns,0.127745
+lectoure_dfts_b,hold_slack_ns,0.120293
 lectoure_dfts_b,max_delays_ns,36
 lectoure_dfts_b,period_ns,12
-lectoure_dfts_b,power_mw,100.238
-lectoure_dfts_b,setup_slack_ns,0.094714
-lectoure_dfts_b,synth_cells,71634
+lectoure_dfts_b,power_mw,100.582
+lectoure_dfts_b,setup_slack_ns,0.065851
+lectoure_dfts_b,synth_cells,71591
 lectoure_dfts_b,timed_endpoints,41290
-lectoure_dfts_b,wire_length_um,5.65737e+06
+lectoure_dfts_b,wire_length_um,5.72745e+06
