@@ -357,8 +357,8 @@ layout, timing, power or the netlists.
        measured again (integration notes, section 4).
      - sign-off ``slack`` and ``clocks`` of release run r30, and ``make
        clock-skew-budget`` on the layouts of r28; for release 1.2 ``make
-       timing-review`` (r36: worst register gate enable +3.480 ns on A0 and
-       +2.980 ns on B0)
+       timing-review`` (r37: worst register gate enable +3.031 ns on A0 and
+       +2.531 ns on B0, at the write register gate of bank port A3)
    * - 4.7
      - A change that holds a load-following enable at 1 changes no port or
        register value, so the locked testbench cannot catch such a mutant,
@@ -419,9 +419,9 @@ nets at the slow corner. The findings and their fixes are given below.
      - serious
      - The bit reaches the mapper through a spare ``buf_4``, and every new
        net longer than 250 um gets one at its driver.
-     - sign-off ``electrical`` of A1 (r35), which still fails: that buffered
-       net reads 0.60 ns, and pins on other nets that the change made
-       long break the limit too, 69 in all (open, r35 section 5)
+     - sign-off ``electrical`` of A1 and B1 (r37), which still fails:
+       pins on nets that the change made long break the limit, 86 in all
+       at the slow corner, worst 1.08 ns (open, r35 section 5, r37)
    * - 5.4
      - The cluster count did not follow the stated rule: the bank gap
        points lie more than 20 um from a bank and are kept, which gives 131

@@ -195,9 +195,9 @@ nets, the scan link and every rerouted net.
 5.3 Spares left
 ---------------
 
-A0 and B0 hold 143 clusters of 2,888 spare cells, and B0 has exactly A0's
-spares, since the timing rounds keep them fixed. The change takes 21 of them,
-so 2,867 are left on each of A1 and B1 for a later fix, among them 285 spare
-flops. The clusters at the register file and the mapper that the change
-used are listed in its record.
+A0 and B0 hold 141 clusters of 2,848 spare cells, and B0 has exactly A0's
+spares, since the timing rounds keep them fixed. The change takes 22 of them,
+so 2,826 are left on each of A1 and B1 for a later fix, among them 281 spare
+flops. Eleven of the 22 come from the register file's first control cluster
+(``spare_131``), and the clusters used are listed in the run record (r37).
 
