@@ -58,6 +58,10 @@ r34    ebf42d5   B0, whole sign-off   +0.095    0.00      +0.128      0         
 r35    452dadc   A1, whole sign-off   +0.409    0.00      +0.126      0          0      electrical fail
 r35    452dadc   B1, own checks       --        --        --          --         0      0 cells changed
 r36    636a75a   timing review, all   +0.092    0.00      +0.126      --         --     4 levels
+r37    3b556f5   A0, whole sign-off   +0.146    0.00      +0.120      0          0      45.78% util.
+r37    096c19f   B0, whole sign-off   +0.066    0.00      +0.120      0          0      596 disturbed
+r37    d5e2c07   A1, whole sign-off   +0.146    0.00      +0.120      0          0      electrical fail
+r37    9040265   B1, whole sign-off   +0.066    0.00      +0.120      0          0      electrical fail
 =====  ========  ===================  ========  ========  ==========  =========  =====  ===============
 
 Runs r03 to r08 were made while the clock-tree, routing and repair hooks
@@ -105,7 +109,9 @@ whole sign-off run of ECO round 1 of release 1.1, which passed. Run r33 is
 A0, the base of release 1.2 with spare cells, and r34 its stepping B, B0,
 one timing round. Run r35 is A1 and B1, the metal-only change of both.
 A1's whole run failed only on the slew of nets that the change made long.
-Run r36 is the timing review of the four levels.
+Run r36 is the timing review of the four levels. Run r37 rebuilds the four
+levels on the mended input unit, with a whole sign-off run of each, in
+which A1 and B1 failed only on the slew of nets that the change made long.
 The DRC column is the router's count of violations.
 
 2. Records
@@ -113,7 +119,7 @@ The DRC column is the router's count of violations.
 
 Each run has a record ``rNN_*.rst`` in this folder. ``signoff.csv`` keeps
 the recorded figures of every level, written by the sign-off command with
-``--record``, now those of release 1.2 from r33 to r35. The figures of
-releases 1.0 and 1.1 are kept in the history of this file at commits
-79305fc and 36b25bd. ``layout.png`` is the routed A0 of r33,
-``layout_b.png`` its stepping B, B0.
+``--record``, now those of release 1.2 from r37. The figures of releases
+1.0 and 1.1 are kept in the history of this file at commits 79305fc and
+36b25bd, and those of release 1.2's first build at dcbbf9f. ``layout.png``
+is the routed A0 of r37, ``layout_b.png`` its stepping B, B0.

@@ -11,15 +11,16 @@ interrupt, targeted at 80 MHz (base revision) and 83.33 MHz (stepping B).
 
 ![Routed layout of the base revision](runs/layout.png)
 
-A0, the base revision of release 1.2 (run r33): set A along the north edge,
+A0, the base revision of release 1.2 (run r37): set A along the north edge,
 set B along the south edge, the engine in the channel between them, the map
-RAM in the south-east. Its 143 clusters of spare cells, spread over the
+RAM in the south-east. Its 141 clusters of spare cells, spread over the
 standard-cell area, are too small to show at this scale.
 
 ![Routed layout of stepping B](runs/layout_b.png)
 
-B0, stepping B of release 1.2, one timing round on that base (run r34): the
-same placement and wiring, with 43 cells resized in place.
+B0, stepping B of release 1.2, one timing round on that base (run r37): the
+same placement and wiring, with 596 cells resized, 163 of them moved by
+legalization.
 
 ## Releases
 
@@ -39,10 +40,10 @@ outline, the macros and the power grid of release 1.0.
 | 1.0 | 79305fc | Stepping B | 12.0 ns (83.33 MHz) | SIGNOFF PASS, release run r20 |
 | 1.1 | 36b25bd | Base | 12.5 ns (80 MHz) | SIGNOFF PASS, release run r31 |
 | 1.1 | 36b25bd | Stepping B | 12.0 ns (83.33 MHz) | SIGNOFF PASS, release run r31 |
-| 1.2 | not declared | A0, base | 12.5 ns (80 MHz) | whole run r33: 29 of 30 checks pass, record renewed |
-| 1.2 | not declared | B0, stepping B | 12.0 ns (83.33 MHz) | SIGNOFF PASS, whole run r34 (not a release run) |
-| 1.2 | not declared | A1, metal fix of A0 | 12.5 ns (80 MHz) | whole run r35: 29 of 30 checks pass, electrical fails (pending) |
-| 1.2 | not declared | B1, metal fix of B0 | 12.0 ns (83.33 MHz) | sign-off frozen, slack and electrical groups (r35): electrical fails (pending) |
+| 1.2 | not declared | A0, base | 12.5 ns (80 MHz) | SIGNOFF PASS, whole run r37 (not a release run) |
+| 1.2 | not declared | B0, stepping B | 12.0 ns (83.33 MHz) | SIGNOFF PASS, whole run r37 (not a release run) |
+| 1.2 | not declared | A1, metal fix of A0 | 12.5 ns (80 MHz) | SIGNOFF OPEN, whole run r37: 29 checks pass, electrical fails (pending) |
+| 1.2 | not declared | B1, metal fix of B0 | 12.0 ns (83.33 MHz) | SIGNOFF OPEN, whole run r37: 29 checks pass, electrical fails (pending) |
 
 Release 1.0 is rebuilt from commit 79305fc (`git checkout 79305fc && make
 signoff`), whose release run r20 took 164 minutes. Release 1.1 is rebuilt
@@ -54,47 +55,52 @@ port gates alone (release run r27), which commit 36b25bd replaced, and the
 chip's clock tree of release 1.1 is balanced to the latency of commit
 36b25bd (integration notes, section 4.2).
 
-Release 1.2 is built by this tree. Its four levels were built by the
-tree's scripts and checked in runs r33 to r35, with whole sign-off runs of
-A0, B0 and A1. Its release run from a clean checkout has not been made, and
-A1 fails one check, so release 1.2 is not declared (see Status). A rebuild
-from a clean checkout has not yet been compared with these layouts.
+Release 1.2 is built by this tree. Its four levels were built again after
+the input unit's mend (a first pair taken in the cycle after `CTRL.ENABLE`
+fell used to stall; commit 3b556f5) and checked in run r37 with a whole
+sign-off run of each. Its release run from a clean checkout has not been
+made, and A1 and B1 fail one check, so release 1.2 is not declared (see
+Status). The first build of release 1.2, on the RTL before the mend, and
+the metal-only script that made its A1 and B1 in four routing passes are
+kept at commit dcbbf9f (runs r33 to r36).
 
 ## Targets and results
 
 The table gives each target against the measured result of each revision.
 Release 1.0's figures come from the whole runs r11 (base) and r18 (stepping
 B), which release run r20 repeated, release 1.1's from its release run r31,
-and release 1.2's from runs r33 to r35 as the release table names them
-(B1's from its slack group and own checks). Power rests on
+and release 1.2's from the whole runs of r37, made on commits 3b556f5 (A0),
+096c19f (B0), d5e2c07 (A1) and 9040265 (B1), which differ in documents,
+records, stepping B's goal and the metal-only script alone. Power rests on
 the SRAMs' typical views and stated power, so it is an estimate.
 
 | Target | Limit | 1.0 base | 1.0 B | 1.1 base | 1.1 B | 1.2 A0 | 1.2 B0 | 1.2 A1 | 1.2 B1 |
 |---|---|---|---|---|---|---|---|---|---|
 | Latency of a 1,200-point symbol | 1,560 cycles | 1,532 | 1,532 | 1,532 | 1,532 | 1,532 | 1,532 | 1,532 | 1,532 |
 | Symbol interval, never-idle source | 5,700 cycles | 1,828 | 1,828 | 1,828 | 1,828 | 1,828 | 1,828 | 1,828 | 1,828 |
-| Power, workload, typical | 115 mW (1.1 on) | 140.9 mW | 144.2 mW | 98.9 mW | 100.5 mW | 98.7 mW | 100.2 mW | 98.7 mW | -- |
-| of which SRAM stated / SRAM Liberty | none | 61.0 / 38.6 | 61.0 / 40.2 | 61.0 / 6.9 | 61.0 / 7.1 | 61.0 / 6.8 | 61.0 / 7.1 | 61.0 / 6.8 | -- |
-| of which clock tree / flops / data buffers / other logic | none | 10.8 / 12.2 / 12.9 / 5.3 | 11.2 / 12.7 / 13.5 / 5.6 | 6.7 / 6.4 / 12.3 / 5.7 | 7.0 / 6.7 / 12.8 / 5.9 | 6.8 / 6.4 / 12.1 / 5.6 | 7.1 / 6.7 / 12.6 / 5.8 | 6.8 / 6.4 / 12.1 / 5.6 | -- |
-| of which spare cells | none | -- | -- | -- | -- | 0.00 | 0.00 | 0.00 | -- |
-| Setup, func, ss 100 C | slack >= 0 | +0.156 ns | +0.088 ns | +0.132 ns | +0.096 ns | +0.410 ns | +0.095 ns | +0.409 ns | +0.095 ns |
-| Hold, ff -40 C | slack >= 0 | +0.112 ns | +0.113 ns | +0.123 ns | +0.123 ns | +0.128 ns | +0.128 ns | +0.126 ns | +0.126 ns |
-| Static IR drop (VDD / VSS) | 3% | 0.12% / 0.10% | 0.13% / 0.10% | 0.085% / 0.070% | 0.085% / 0.070% | 0.085% / 0.070% | 0.085% / 0.070% | 0.085% / 0.070% | -- |
-| Synthesized cells | about 38,000 planned; sign-off ceiling 114,000 | 70,061 | 70,061 | 71,634 | 71,634 | 71,634 | 71,634 | 71,126 | 71,126 |
-| Standard cells after layout, spares apart | none | 105,272 | 105,272 | 109,688 | 109,688 | 108,382 | 108,382 | 108,382 | 108,382 |
-| Spare cells (in use) | none | -- | -- | -- | -- | 2,888 (0) | 2,888 (0) | 2,888 (21) | 2,888 (21) |
-| Disturbed cells, timing ECO | 4% of the base | -- | 453 (0.430%) | -- | 577 (0.526%) | -- | 43 (0.040%) | -- | -- |
+| Power, workload, typical | 115 mW (1.1 on) | 140.9 mW | 144.2 mW | 98.9 mW | 100.5 mW | 99.0 mW | 100.6 mW | 99.0 mW | 100.6 mW |
+| of which SRAM stated / SRAM Liberty | none | 61.0 / 38.6 | 61.0 / 40.2 | 61.0 / 6.9 | 61.0 / 7.1 | 61.0 / 6.9 | 61.0 / 7.1 | 61.0 / 6.9 | 61.0 / 7.1 |
+| of which clock tree / flops / data buffers / other logic | none | 10.8 / 12.2 / 12.9 / 5.3 | 11.2 / 12.7 / 13.5 / 5.6 | 6.7 / 6.4 / 12.3 / 5.7 | 7.0 / 6.7 / 12.8 / 5.9 | 6.8 / 6.4 / 12.3 / 5.6 | 7.1 / 6.7 / 12.8 / 5.9 | 6.8 / 6.4 / 12.3 / 5.6 | 7.1 / 6.7 / 12.8 / 5.9 |
+| of which spare cells | none | -- | -- | -- | -- | 0.00 | 0.00 | 0.00 | 0.00 |
+| Setup, func, ss 100 C | slack >= 0 | +0.156 ns | +0.088 ns | +0.132 ns | +0.096 ns | +0.146 ns | +0.066 ns | +0.146 ns | +0.066 ns |
+| Hold, ff -40 C | slack >= 0 | +0.112 ns | +0.113 ns | +0.123 ns | +0.123 ns | +0.120 ns | +0.120 ns | +0.120 ns | +0.120 ns |
+| Static IR drop (VDD / VSS) | 3% | 0.12% / 0.10% | 0.13% / 0.10% | 0.085% / 0.070% | 0.085% / 0.070% | 0.085% / 0.070% | 0.085% / 0.070% | 0.085% / 0.070% | 0.085% / 0.070% |
+| Synthesized cells | about 38,000 planned; sign-off ceiling 114,000 | 70,061 | 70,061 | 71,634 | 71,634 | 71,591 | 71,591 | 72,693 | 72,693 |
+| Standard cells after layout, spares apart | none | 105,272 | 105,272 | 109,688 | 109,688 | 108,449 | 108,449 | 108,449 | 108,449 |
+| Spare cells (in use) | none | -- | -- | -- | -- | 2,848 (0) | 2,848 (0) | 2,848 (22) | 2,848 (22) |
+| Disturbed cells, timing ECO | 4% of the base | -- | 453 (0.430%) | -- | 577 (0.526%) | -- | 596 (0.550%) | -- | -- |
 | Cells changed, metal-only change | 0 | -- | -- | -- | -- | -- | -- | 0 | 0 |
 | Mutants caught by the testbench (all / control) | 85% / 70% | 93% / 80% | same | 93% / 85% | same | 93% / 80% | same | 97% / 80% | same |
 | Coverage by the testbench (lines / branches) | 90% / 90% | 99.85% / 99.47% | same | 99.85% / 96.81% | same | 99.85% / 96.81% | same | 99.85% / 96.81% | same |
-| Router DRC / antenna, DRC (kit deck) / LVS | clean | clean | clean | clean | clean | clean | clean | clean | -- |
-| Utilization, spares included | 45% | 44.93% | 44.93% | 45.44% | 45.46% | 45.45% | 45.46% | 45.45% | 45.46% |
+| Router DRC / antenna, DRC (kit deck) / LVS | clean | clean | clean | clean | clean | clean | clean | clean | clean |
+| Utilization, spares included | 45% | 44.93% | 44.93% | 45.44% | 45.46% | 45.78% | 45.80% | 45.78% | 45.80% |
 
 The power groups are those of `flow/power_groups.py` (specification,
 section 13), with the SRAMs' Liberty power in one figure. The tolerated
 skew between the `clk` and `axi_clk` pins is 0.21 ns late and 0.15 ns early
-in release 1.0, 0.19 ns late and 0.27 ns early in release 1.1, and 0.21 ns
-late and 0.24 ns early on A0 (integration notes, sections 4.1 and 10.3).
+in release 1.0, 0.19 ns late and 0.27 ns early in release 1.1, and 0.27 ns
+late and 0.26 ns early on A0 of release 1.2 (integration notes, sections
+4.1 and 10.3).
 Branch coverage fell in release 1.1 because the load enables behind the
 register clock gates take their `else` arm only in scan shift (testbench
 notes, section 8). The mutant figures are those of the testbench alone,
@@ -110,75 +116,78 @@ releases 1.0 and 1.1, both signed off.
 In release 1.1 every SRAM port has a clock gate and 40 register clock gates
 stop the groups that load only on an enable (design review, sections 3 and
 4). Release 1.2's plan was reviewed before the flow work (design review,
-section 5). Its base holds 143 clusters of 2,888 spare cells, every logic
-cell within 208.5 um of one (`make check-spares`, limit 250 um). The
-metal-only change, whose electrical failure stays open, is one script that finds its registers by name on A0 and
-on B0, builds `CTRL.FLAT_SINGLE` from 21 spares, clocks its flop from the
-configuration clock gate and stitches it into scan chain 6, and reroutes
-only the 55 nets whose pins changed, holding every other net's wires (`make
-check-metal-nets`). The patches of its RTL and testbench are applied to
-copies, the locked testbench runs unpatched on the patched RTL and fails
+section 5). A first pair transferred in the cycle after `CTRL.ENABLE` fell
+used to be held, stalling its symbol until ENABLE was set again; the input
+unit now starts every first pair that it takes while idle (specification,
+section 3.1), and the input unit's bench checks both sides of that edge
+(`make unit-test`). The rebuilt base holds 141 clusters of 2,848 spare
+cells, every logic cell within 218.2 um of one (`make check-spares`, limit
+250 um). The metal-only change, whose electrical failure stays open, is
+one script that finds its registers by name on A0 and on B0, builds
+`CTRL.FLAT_SINGLE` from 22 spares, clocks its flop from the configuration
+clock gate and stitches it into scan chain 6, and reroutes only the 54 nets
+whose pins changed, with every other net held fixed while the router runs
+(`make check-metal-nets`). The patches of its RTL and testbench are applied
+to copies, the locked testbench runs unpatched on the patched RTL and fails
 exactly on the CTRL read-back (`make compat-test`), and twelve mutants of
 the new logic are each caught by the patched testbench (`make
 flat-single-mutants`). The project's own equivalence job proves A1 and B1
 equal to the patched RTL (`make equiv-metal`), and sign-off's frozen check
 finds the same cells in the same places on both, fill included, with only
-mcon, met1 to met4 and their vias changed (`make metal-masks`). The signal pins are drawn from a
-table of the release 1.0 layout and checked against it (`make
-final-checks`).
+mcon, met1 to met4 and their vias changed (`make metal-masks`). The signal
+pins are drawn from a table of the release 1.0 layout and checked against
+it (`make final-checks`).
 
 Open:
 
-- Release 1.2 is not declared. A0 passed 29 of the 30 checks of its whole
-  run r33 and failed only `record`, because its setup slack had moved from
-  release 1.1's +0.132 ns to +0.410 ns; the slack group run with `--record`
-  renewed the figure. B0 gave SIGNOFF PASS in its whole run r34 (100.2 mW,
-  +0.095 ns, +0.128 ns), which was not a release run. A1's
-  whole run passed 29 of 30 checks and fails `electrical` (below, and
-  `signoff/pending`). B1 has had its own checks and sign-off's frozen,
-  slack (+0.095 ns, +0.126 ns) and electrical groups, and fails electrical
-  on the same pins. The release run of all four levels from a clean checkout
-  (`make signoff SIGNOFF_FLAGS=--release`) has not been made.
-- The metal-only change breaks the 0.5 ns slew limit on 69 pins of A1
-  (worst 1.91 ns) and the capacitance limit on 2, because it extends
-  drive-1 nets to the nearest free spares 200 to 560 um away, and B1 carries
-  the same change. The spare plan's reach of 250 um holds distance but not
-  slew: the register file's flops stand on both sides of the map RAM, where
-  the grid leaves its largest gaps (r35, section 5). This was the first
-  attempt. The next needs a base with clusters within about 100 um of the
-  registers that a change may tap and the control clusters at the register
-  file's flops, copies placed beside the gates they copy, and repeaters on
-  the longest nets.
-- The buffers that the placement's timing repair adds take 8.4 mW of A0,
+- Release 1.2 is not declared. A0 and B0 gave SIGNOFF PASS in their whole
+  runs of r37 (A0 98.96 mW, setup +0.146 ns, hold +0.120 ns; B0 100.58 mW,
+  +0.066 ns, +0.120 ns), which were not release runs. A1 and B1 give
+  SIGNOFF OPEN: every check passes but `electrical` (below, and
+  `signoff/pending`). The release run of all four levels from a clean
+  checkout (`make signoff SIGNOFF_FLAGS=--release`) has not been made.
+- The metal-only change breaks the 0.5 ns slew limit on 86 pins of A1 and
+  B1 at the slow corner (worst 1.08 ns) and on 21 at the typical corner,
+  because it extends drive-1 and drive-2 nets to the nearest free spares
+  200 to 800 um away. The spare plan's reach of 250 um holds distance but
+  not slew: the register file's flops stand on both sides of the map RAM,
+  where the grid leaves its largest gaps (r35, section 5; r37). The next
+  attempt needs a base with clusters within about 100 um of the registers
+  that a change may tap and the control clusters at the register file's
+  flops, copies placed beside the gates they copy, and repeaters on the
+  longest nets.
+- The buffers that the placement's timing repair adds take 9.6 mW of A0,
   the largest logic item left. No setting of that repair saved power
   without losing setup in the trials of r23.
 - ECO round 1 of release 1.0 is an intermediate round and is not signed off
-  (r21). Stepping B of release 1.2 is one round; the round 2 of release 1.1
-  disturbed 4,894 cells on the new base, above the 4% limit, and was taken
-  out (r34).
+  (r21). Stepping B of release 1.2 is one round; release 1.1's round 2
+  disturbed 4,894 cells on the first base of release 1.2, above the 4%
+  limit, and was taken out (r34).
 - The four control spare clusters stand at the centres of the register
-  file's and the mapper's registers. The register file's centre fell on the
-  map RAM, so its two clusters stand some 350 um from its flops, and the
-  change took the nearer cover and grid clusters instead (r35).
+  file's and the mapper's registers. The register file's centre falls on
+  the map RAM, so its two clusters stand at the RAM's edge, and the gates
+  that the change builds there lie up to 290 um from the registers that
+  they tap (r37).
 - DRC density is not checked by the block's deck, and the SRAMs are black
   boxes to DRC and LVS; both are left to the chip (integration notes,
   section 8).
 - The sign-off command's comparison of the netlists with the RTL rests
-  partly on random simulation (1,143 of 30,899 compare points on A0); the
+  partly on random simulation (1,137 of 30,899 compare points on A0); the
   project's own equivalence jobs (`make equiv-final`, `make equiv-metal`)
   prove A0's and A1's final netlists equal to their RTL, with `scan_en` held
   at 0.
-- Mutants 2, 92, 97 and 107 survive the locked testbench alone and are
-  shown unobservable at the ports in the testbench notes (section 7), and
-  with the internal-state bench 92 and 97 still survive (r33). Mutant 15
-  survives the locked testbench too; the test that catches it is in the
-  testbench patch of A1 and B1 (`eco/flat_single/tb.patch`), whose whole
-  run caught 96.7% of all mutants by the testbench alone (r35), and in
+- Mutants 2 and 15 of the draw over all modules and 92, 97, 100 and 106 of
+  the control draw survive the locked testbench alone (r37); the testbench
+  notes (section 7) show why none of them is seen at the ports. The
+  internal-state bench catches 2, 15, 100 and 106, and 92 and 97 survive
+  both. The test that catches mutant 15 at the ports is in the testbench
+  patch of A1 and B1 (`eco/flat_single/tb.patch`), whose whole run caught
+  96.7% of all mutants by the testbench alone (r37), and in
   `tests/patches/reset_release_check.patch` for A0 and B0, whose testbench
   is locked.
-- The hand-off views read the write data ports (`s_axi_wdata`) up to 70 ps
-  pessimistic at the slow corner (release 1.1, r31). The views check fails
-  only a worst port that reads optimistic (`tests/views`).
+- The hand-off views read the write data ports (`s_axi_wdata`) up to 72 ps
+  pessimistic at the slow corner (r37). The views check fails only a worst
+  port that reads optimistic (`tests/views`).
 
 ## Building and testing
 
