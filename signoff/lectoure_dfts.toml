@@ -43,7 +43,7 @@ files     = ["tb/dfts_tb_pkg.sv", "tb/dfts_tb_source.sv", "tb/dfts_tb_axi.sv",
              "tests/whitebox/dfts_whitebox_ctrl.sv", "tests/whitebox/dfts_whitebox_map_port.sv",
              "tests/whitebox/dfts_whitebox_regs.sv", "tests/whitebox/lectoure_dfts_whitebox_tb.sv"]
 timescale = "1ns/1ps"
-plusargs  = ["+test=stream", "+test=reset_core", "+test=sizes", "+test=reset_cut"]
+plusargs  = ["+test=stream", "+test=reset_core", "+test=sizes", "+test=reset_cut", "+test=flip_reset"]
 
 # ------------------------------------------------------------------------------
 # Modes

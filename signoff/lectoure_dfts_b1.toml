@@ -81,7 +81,7 @@ files     = ["build/flat_single/tb/dfts_tb_pkg.sv", "build/flat_single/tb/dfts_t
              "tests/whitebox/dfts_whitebox_ctrl.sv", "tests/whitebox/dfts_whitebox_map_port.sv",
              "tests/whitebox/dfts_whitebox_regs.sv", "tests/whitebox/lectoure_dfts_whitebox_tb.sv"]
 timescale = "1ns/1ps"
-plusargs  = ["+test=stream", "+test=reset_core", "+test=sizes", "+test=reset_cut"]
+plusargs  = ["+test=stream", "+test=reset_core", "+test=sizes", "+test=reset_cut", "+test=flip_reset"]
 
 # ------------------------------------------------------------------------------
 # Modes

@@ -84,6 +84,9 @@ whitebox-test:
 	bash tests/expect_fail.sh build/faults/whitebox_early_capture.log \
 	  "u_port_[ab][0-3][.].*: register rd_data holds .*, where its load enable gives" \
 	  bash tests/whitebox/run_whitebox.sh --fault early_capture
+	bash tests/expect_fail.sh build/faults/whitebox_flip_wait_reset.log \
+	  "PAGE_FLIP not raised within [0-9]+ cycles after the core reset with the flip pending" \
+	  bash tests/whitebox/run_whitebox.sh --fault flip_wait_reset
 
 # ------------------------------------------------------------------------------
 # Four-state reset check and scan shift simulation

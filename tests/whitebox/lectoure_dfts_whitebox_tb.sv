@@ -633,13 +633,13 @@ module lectoure_dfts_whitebox_tb;
   endtask
 
   // Pairs are queued between edges, so that the idle flags never miss them.
-  task automatic send_symbol(int n_rb = BLOCKS);
+  task automatic send_symbol(int n_rb = BLOCKS, bit sof = 1'b0);
     logic [63:0] pairs [$];
     @(negedge clk);
     for (int n = 0; n < 6 * n_rb; n++)
       pairs.push_back({$urandom, $urandom});
     tag++;
-    source.push_symbol(pairs, tag);
+    source.push_symbol(pairs, tag, sof);
   endtask
 
   // Waits until the given number of symbols has left since the last reset
@@ -754,6 +754,78 @@ module lectoure_dfts_whitebox_tb;
     send_symbol();
     wait_idle(1, 20000, "after the reset");
     close_window(1, "after the reset");
+  endtask
+
+  // PAGE_FLIP across a core reset, seen at the ports. A symbol of page 0
+  // computes while the next one, with in_sof, flips to page 1 and loads, so
+  // the flip waits for the first symbol's last beat and irq, enabled for
+  // PAGE_FLIP alone, stays low. A core reset of minimum length discards both
+  // symbols, and the specification (Events and Interrupt) raises PAGE_FLIP
+  // as the reset ends, with no symbol after it. irq must therefore rise
+  // within FLIP_AFTER_RESET edges of the pin's release: three for the
+  // internal reset to end (Resets) and six for the PAGE_FLIP path to irq.
+  // A PAGE_FLIP left to wait for a discarded symbol never comes.
+  localparam int FLIP_AFTER_RESET = 9;
+  localparam int FLIP_WAIT_LIMIT  = 400;
+
+  task automatic read_expect(logic [11:0] address, logic [31:0] expected, logic [31:0] mask,
+                             string label);
+    logic [31:0] data;
+    logic [1:0]  resp;
+    axi.read(address, data, resp);
+    if (resp !== RESP_OKAY || (data & mask) !== (expected & mask))
+      report_error($sformatf("%s: register %h reads %h with %b, expected %h under mask %h",
+                             label, address, data, resp, expected, mask));
+  endtask
+
+  task automatic test_flip_reset();
+    int waited;
+    start_up();
+    program_band();
+    send_symbol();
+    wait_idle(1, 20000, "before the flip");
+    reg_write(REG_IRQ_STATUS, 32'h1F);
+    reg_write(REG_IRQ_ENABLE, 32'(1 << IRQ_FLIP));
+
+    send_symbol();
+    wait_loaded(5000, "symbol before the flip");
+    send_symbol(BLOCKS, 1'b1);
+    waited = 0;
+    while (source.pairs_sent(tag) < 20) begin
+      @(posedge clk);
+      if (++waited > 5000)
+        fatal("flipping symbol not taken after 5000 cycles");
+    end
+    read_expect(REG_STATUS, 32'h7, 32'hF, "STATUS with the flip pending");
+    if (irq !== 1'b0)
+      report_error($sformatf("irq is %b while the flip waits for a symbol in flight", irq));
+
+    core_reset_pulse(4);
+    waited = 0;
+    while (irq !== 1'b1 && waited < FLIP_WAIT_LIMIT) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (irq !== 1'b1)
+      report_error($sformatf("PAGE_FLIP not raised within %0d cycles after the core reset with the flip pending",
+                             FLIP_WAIT_LIMIT));
+    else if (waited > FLIP_AFTER_RESET)
+      report_error($sformatf("PAGE_FLIP raised %0d edges after the core reset, later than %0d",
+                             waited, FLIP_AFTER_RESET));
+    else
+      $display("NOTE PAGE_FLIP irq rose %0d edges after the core reset pin's release", waited);
+    read_expect(REG_IRQ_STATUS, 32'(1 << IRQ_FLIP), 32'h1F, "IRQ_STATUS after the core reset");
+    read_expect(REG_STATUS, 32'h1, 32'hF, "STATUS after the core reset");
+    reg_write(REG_IRQ_STATUS, 32'h1F);
+
+    // The emptied block flips back to page 0 with nothing in flight, so
+    // PAGE_FLIP comes at once, and the symbol passes.
+    open_window();
+    send_symbol(BLOCKS, 1'b1);
+    wait_idle(1, 20000, "after the reset");
+    close_window(1, "after the reset");
+    read_expect(REG_IRQ_STATUS, 32'((1 << IRQ_FLIP) | (1 << IRQ_DONE)), 32'h1F, "IRQ_STATUS after the last symbol");
+    read_expect(REG_STATUS, 32'h0, 32'hF, "STATUS after the last symbol");
   endtask
 
   // Every allowed size once, smallest first, each drained to an idle block.
@@ -1079,6 +1151,7 @@ module lectoure_dfts_whitebox_tb;
       "reset_core": test_reset_core();
       "sizes":      test_sizes();
       "reset_cut":  test_reset_cut();
+      "flip_reset": test_flip_reset();
       default:      fatal($sformatf("unknown test %s", test_name));
     endcase
     end_run();

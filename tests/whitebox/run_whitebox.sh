@@ -202,9 +202,15 @@ if [ -n "$fault" ]; then
       sed -i 's/^    \.enable      (read_issued),$/    .enable      (ram_rd_en),/' "$rtl/dfts_bank_port.sv"
       expected=("dfts_bank_port.sv:2")
       ;;
+    flip_wait_reset)
+      # the flip counter is cleared only when both resets are high, so a
+      # core reset leaves it waiting for symbols that the reset discarded
+      sed -i 's/^    if (axi_rst || rst) begin$/    if (axi_rst \&\& rst) begin/' "$rtl/dfts_ctrl.sv"
+      expected=("dfts_ctrl.sv:2")
+      ;;
     *)
       fail "no fault is defined by the name $fault (late_phase, drop_trail, late_gate, reset_trail," \
-           "reset_trail_map, tag_stage, span_idle, config_reset or early_capture)"
+           "reset_trail_map, tag_stage, span_idle, config_reset, early_capture or flip_wait_reset)"
       ;;
   esac
 fi
@@ -274,7 +280,7 @@ $SIM_TWOSTATE --binary --timing -j 4 \
 # ----------------------------------------------------------------------------
 
 # the runs of the bench's sign-off entry
-runs=("+test=stream" "+test=reset_core" "+test=sizes" "+test=reset_cut")
+runs=("+test=stream" "+test=reset_core" "+test=sizes" "+test=reset_cut" "+test=flip_reset")
 starts=("+verilator+rand+reset+0" "+verilator+rand+reset+1")
 failed=0
 start_time=$SECONDS

@@ -185,6 +185,13 @@ Open:
   96.7% of all mutants by the testbench alone (r37), and in
   `tests/patches/reset_release_check.patch` for A0 and B0, whose testbench
   is locked.
+- The locked testbench reads IRQ_STATUS after a core reset with a page flip
+  pending only once the next symbol has drained, so a flip counter that the
+  core reset leaves waiting for the discarded symbols passes all its runs.
+  The internal-state bench's `test=flip_reset` checks at the ports that
+  PAGE_FLIP reaches `irq` within nine cycles of the reset's release, and
+  `make whitebox-test` fails on that one-line change of the controller
+  (testbench notes, section 7.9). The locked testbench cannot take the test.
 - The hand-off views read the write data ports (`s_axi_wdata`) up to 72 ps
   pessimistic at the slow corner (r37). The views check fails only a worst
   port that reads optimistic (`tests/views`).
@@ -198,9 +205,10 @@ The test command is
 which checks the generated tables and test cases, runs the schedule proof and
 the model's tests, the unit benches, the four-state reset check on the RTL,
 the internal-state bench (`tests/whitebox`) on the RTL, on the six mutant
-changes and on the nine faults that it must catch (one in the phase
+changes and on the ten faults that it must catch (one in the phase
 pipeline, four in the SRAM port clock gates, four in the register clock
-gates), reads stepping B's sign-off
+gates, and one in the reset of the PAGE_FLIP counter, which the locked
+testbench does not see: testbench notes, section 7.9), reads stepping B's sign-off
 configuration, runs the testbenches through the sign-off command
 (`signoff run signoff/lectoure_dfts.toml --only lock,design,bench,mutants,coverage`),
 and runs the locked testbench and the patched one on the patched RTL of A1
