@@ -62,6 +62,7 @@ r37    3b556f5   A0, whole sign-off   +0.146    0.00      +0.120      0         
 r37    096c19f   B0, whole sign-off   +0.066    0.00      +0.120      0          0      596 disturbed
 r37    d5e2c07   A1, whole sign-off   +0.146    0.00      +0.120      0          0      electrical fail
 r37    9040265   B1, whole sign-off   +0.066    0.00      +0.120      0          0      electrical fail
+r38    408109c   RTL benches          --        --        --          --         --     flip_reset run
 =====  ========  ===================  ========  ========  ==========  =========  =====  ===============
 
 Runs r03 to r08 were made while the clock-tree, routing and repair hooks
@@ -112,7 +113,8 @@ A1's whole run failed only on the slew of nets that the change made long.
 Run r36 is the timing review of the four levels. Run r37 rebuilds the four
 levels on the mended input unit, with a whole sign-off run of each, in
 which A1 and B1 failed only on the slew of nets that the change made long.
-The DRC column is the router's count of violations.
+Run r38 adds the internal-state bench's run of PAGE_FLIP after a core
+reset and its fault run, on the RTL alone. The DRC column is the router's count of violations.
 
 2. Records
 ==========

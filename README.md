@@ -191,7 +191,8 @@ Open:
   The internal-state bench's `test=flip_reset` checks at the ports that
   PAGE_FLIP reaches `irq` within nine cycles of the reset's release, and
   `make whitebox-test` fails on that one-line change of the controller
-  (testbench notes, section 7.9). The locked testbench cannot take the test.
+  (testbench notes, section 7.9; run r38). The locked testbench cannot take
+  the test.
 - The hand-off views read the write data ports (`s_axi_wdata`) up to 72 ps
   pessimistic at the slow corner (r37). The views check fails only a worst
   port that reads optimistic (`tests/views`).
